@@ -1,0 +1,306 @@
+# ----------------------------------------------------------------------------
+# test_model.py
+# Tests of the lauter reference model
+# ----------------------------------------------------------------------------
+
+import cmath
+import math
+import random
+
+import pytest
+
+import lauter_model as lm
+from lauter_model import Record, PADDING
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+def unit_step(delay):
+    angle = -2 * math.pi * delay / 4096
+    real = lm.clip(round(math.cos(angle) * (1 << 19)), -(1 << 19), (1 << 19) - 1)
+    imag = lm.clip(round(math.sin(angle) * (1 << 19)), -(1 << 19), (1 << 19) - 1)
+    return (real, imag)
+
+
+def full_table():
+    return {delay: unit_step(delay) for delay in range(256)}
+
+
+def symbol_records(taps):
+    records = list(taps) + [PADDING] * (lm.SYMBOL_RECORDS - len(taps))
+    return records[:lm.SYMBOL_RECORDS]
+
+
+def slot_words(symbols):
+    words = []
+    for records in symbols:
+        words.extend(record.encode() for record in records)
+    words += [PADDING.encode()] * (lm.SLOT_RECORDS - len(words))
+    return [(word, int(index == lm.SLOT_RECORDS - 1)) for index, word in enumerate(words)]
+
+
+CORNERS = [(-32768, -32768), (-32768, 32767), (32767, -32768), (32767, 32767)]
+
+
+# ----------------------------------------------------------------------------
+# Arithmetic
+# ----------------------------------------------------------------------------
+
+def test_load_is_half_coefficient():
+    assert lm.load_value((-32768, 32767)) == (-32768 * 8, 32767 * 8)
+
+
+def test_recursion_rounds_half_up_and_saturates():
+    one = (1 << 19) - 1
+    assert lm.recursion((1 << 18, 0), (1 << 18, 0)) == (1 << 17, 0)
+    assert lm.recursion((1, 0), (1 << 18, 0)) == (1, 0)
+    assert lm.recursion((-1, 0), (1 << 18, 0)) == (0, 0)
+    assert lm.recursion((-(1 << 19), -(1 << 19)), (one, one)) == (0, -(1 << 19))
+    assert lm.recursion(((1 << 19) - 1, (1 << 19) - 1), (one, -one))[0] == (1 << 19) - 1
+
+
+def test_weight_rounds_and_saturates():
+    assert lm.weight_of_sum((8, -8)) == (1, 0)
+    assert lm.weight_of_sum((7, -9)) == (0, -1)
+    assert lm.weight_of_sum((1 << 30, -(1 << 30))) == (32767, -32768)
+
+
+def test_output_shift_round_saturate():
+    weights = [(1 << 14, 0)] + [(0, 0)] * 3
+    samples = [(3, -3)] + [(0, 0)] * 3
+    assert lm.combine(weights, samples, 15) == (2, -1)
+    assert lm.combine(weights, samples, 0) == (3 << 14, -3 << 14)
+    big = [(32767, 32767)] * 4
+    corner = [(-32768, -32768)] * 4
+    assert lm.combine(big, corner, 0) == (0, -(1 << 19))
+    assert lm.combine(big, corner, 31) == (0, -4)
+
+
+def test_sample_hash_is_stable():
+    assert lm.mix32(0) == 0
+    assert lm.mix32(1) == 0x514E28B7
+    assert lm.beat_samples(5, 15)[0][0] in (32767, -32768)
+
+
+# ----------------------------------------------------------------------------
+# R9: weights against the exact product over a full symbol
+# ----------------------------------------------------------------------------
+
+def exact_weight_error(records, table, weights_of, count):
+    """Largest distance of each pair's weight from 2 x sum of c/2 x s^k, and the bound."""
+    worst = 0.0
+    worst_margin = math.inf
+    counted, _ = lm.mark_runs(records)
+    pairs = {}
+    for record, use in zip(records, counted):
+        if use:
+            pairs.setdefault(record.pair, []).append(record)
+    for pair, taps in pairs.items():
+        values = []
+        for record in taps:
+            step = complex(*table[record.delay]) / (1 << 19)
+            values.append([complex(*record.coefficient) / (1 << 16), step, 0.0])
+        for k in range(count):
+            exact = 2 * sum(value for value, _, _ in values)
+            model = complex(*weights_of[k].get(pair, (0, 0))) / (1 << 14)
+            bound = 2 * sum(error for _, _, error in values) + math.sqrt(2) * 2 ** -15
+            distance = abs(model - exact)
+            worst = max(worst, distance)
+            worst_margin = min(worst_margin, bound - distance)
+            for tap in values:
+                tap[2] = abs(tap[1]) * tap[2] + math.sqrt(2) * 2 ** -20
+                tap[0] *= tap[1]
+    return worst, worst_margin
+
+
+def corner_symbol():
+    taps = []
+    delays = [128, 255, 1, 0, 64, 200, 17, 99, 31, 250, 130, 77]
+    for index, delay in enumerate(delays):
+        layer, port = divmod(index, 4)
+        taps.append(Record(CORNERS[index % 4], delay, port, layer))
+    return symbol_records(taps[:12]) if len(taps) >= 12 else symbol_records(taps)
+
+
+def test_r9_corner_weights_within_rounding_bound():
+    table = full_table()
+    records = corner_symbol()
+    weights = lm.symbol_weights(records, table, 3276)
+    worst, margin = exact_weight_error(records, table, weights, 3276)
+    assert margin >= 0, f"weight off the exact product by {worst}"
+    assert worst > 0
+
+
+def clipping_weights(records, table, count):
+    """The fault of R9: value starts at c and is clipped to Q1.19, no doubling."""
+    counted, _ = lm.mark_runs(records)
+    taps = [[r.pair, (r.coefficient[0] << 4, r.coefficient[1] << 4), table[r.delay]]
+            for r, use in zip(records, counted) if use]
+    taps = [[p, (lm.clip(v[0], -(1 << 19), (1 << 19) - 1), lm.clip(v[1], -(1 << 19), (1 << 19) - 1)), s]
+            for p, v, s in taps]
+    result = []
+    for _ in range(count):
+        totals = {}
+        for tap in taps:
+            total = totals.get(tap[0], (0, 0))
+            totals[tap[0]] = (total[0] + tap[1][0], total[1] + tap[1][1])
+            tap[1] = lm.recursion(tap[1], tap[2])
+        result.append({p: (lm.clip((t[0] + 16) >> 5, -32768, 32767),
+                           lm.clip((t[1] + 16) >> 5, -32768, 32767)) for p, t in totals.items()})
+    return result
+
+
+def test_r9_bound_catches_clipped_values():
+    table = full_table()
+    records = corner_symbol()
+    weights = clipping_weights(records, table, 300)
+    _, margin = exact_weight_error(records, table, weights, 300)
+    assert margin < 0
+
+
+# ----------------------------------------------------------------------------
+# Pair runs
+# ----------------------------------------------------------------------------
+
+def lanes(lane0, lane1):
+    return symbol_records(list(lane0) + [PADDING] * (12 - len(lane0))) [:12] + \
+        (list(lane1) + [PADDING] * (12 - len(lane1)))[:12]
+
+
+def test_padding_belongs_to_no_pair():
+    records = [PADDING] * 24
+    records[0] = Record((100, 0), 0, 0, 0)
+    records[23] = Record((50, 0), 0, 0, 0)
+    counted, breaks = lm.mark_runs(records)
+    assert counted[0] and counted[23] and breaks == 0
+    records[5] = Record((1, 1), 0, 3, 3)
+    counted, breaks = lm.mark_runs(records)
+    assert counted[5] and not counted[23] and breaks == 1
+
+
+@pytest.mark.parametrize("split", range(1, 8))
+def test_split_pair_sums_exactly(split):
+    table = full_table()
+    tap = Record((20000, -12000), 3, 2, 1)
+    lane0 = [Record((1000, 0), 9, 0, 0)] * (12 - split) + [tap] * split
+    lane1 = [tap] * (8 - split) + [Record((300, 5), 4, 1, 3)] * 2
+    records = lanes(lane0, lane1)
+    counted, breaks = lm.mark_runs(records)
+    assert breaks == 0 and all(counted[:12]) and all(counted[12:22 - split])
+    weights = lm.symbol_weights(records, table, 3)
+    assert weights[0][(1, 2)] == lm.weight_of_sum((8 * 20000 * 8, 8 * -12000 * 8))
+
+
+def test_run_crosses_lanes_once_only():
+    a = Record((1, 0), 0, 0, 0)
+    b = Record((1, 0), 0, 1, 0)
+    records = lanes([a] * 3 + [b] * 2, [b] * 2 + [a])
+    counted, breaks = lm.mark_runs(records)
+    assert breaks == 1 and counted[12] and counted[13] and not counted[14]
+
+
+def test_pair_may_not_reopen():
+    a = Record((1, 0), 0, 0, 0)
+    b = Record((1, 0), 0, 1, 0)
+    records = lanes([a, b, a, b], [])
+    counted, breaks = lm.mark_runs(records)
+    assert counted[:4] == [True, True, False, True] and breaks == 1
+
+
+def test_three_pairs_of_eight():
+    table = full_table()
+    pairs = [Record((5000, 1), 7, 0, 0), Record((-3000, 2), 8, 1, 1), Record((1, -9), 9, 2, 2)]
+    flat = [pairs[0]] * 8 + [pairs[1]] * 8 + [pairs[2]] * 8
+    records = flat[:12] + flat[12:]
+    counted, breaks = lm.mark_runs(records)
+    assert all(counted) and breaks == 0
+    weights = lm.symbol_weights(records, table, 1)[0]
+    assert weights[(1, 1)] == lm.weight_of_sum((8 * -3000 * 8, 8 * 2 * 8))
+
+
+# ----------------------------------------------------------------------------
+# Slots, framing and flags
+# ----------------------------------------------------------------------------
+
+def simple_slot(seed=1):
+    rng = random.Random(seed)
+    symbols = []
+    for _ in range(lm.SYMBOLS):
+        taps = [Record((rng.randrange(-9000, 9000), rng.randrange(-9000, 9000)), rng.randrange(4),
+                       port, layer) for layer in range(4) for port in range(4)]
+        symbols.append(symbol_records(taps))
+    return symbols
+
+
+def model_with_slot():
+    model = lm.Lauter(table={d: unit_step(d) for d in range(4)})
+    model.send_taps(slot_words(simple_slot()))
+    return model
+
+
+def test_slot_fills_and_symbol_opens():
+    model = model_with_slot()
+    assert model.slot_full == [True, False] and model.prepared.symbol == 0
+    out = model.beat(1, 0, lm.beat_samples(1, 0))
+    assert not out.zero and model.open is not None
+    assert model.state() & 0x1FFF == (1 | 1 << 2 | 1 << 9)
+
+
+def test_symbol_closes_at_n_and_next_loads():
+    model = model_with_slot()
+    model.subcarriers_register = 3
+    model.send_taps([])
+    model.prepared.subcarriers = 3
+    outs = [model.beat(1 if k == 0 else 0, int(k == 2), lm.beat_samples(k, 0)) for k in range(3)]
+    assert [o.last for o in outs] == [0, 0, 1] and model.flags == 0
+    assert model.prepared.symbol == 1 and model.prepared.subcarriers == 3
+
+
+def test_framing_rows_and_flags():
+    model = model_with_slot()
+    samples = lm.beat_samples(0, 0)
+    assert model.beat(0, 0, samples).zero and model.flags == lm.OUTSIDE
+    assert model.beat(1 | 3 << 1, 0, samples).zero and model.flags & lm.SYMBOL_SKIP
+    assert model.position == (0, 5) and model.prepared.symbol == 4
+    assert not model.beat(1 | 4 << 1, 0, samples).zero
+    assert model.beat(1 | 6 << 1, 1, samples).zero
+    assert model.flags & lm.EARLY_START and model.flags & lm.LAST_MISMATCH
+    assert model.prepared.symbol == 7
+
+
+def test_skip_past_thirteen_releases_slot():
+    model = model_with_slot()
+    model.beat(1 | 13 << 1, 0, lm.beat_samples(0, 0))
+    assert model.slot_full == [False, False] and model.position == (1, 0)
+    assert model.prepared is None
+
+
+def test_tap_framing_rules():
+    model = lm.Lauter(table={d: unit_step(d) for d in range(4)})
+    words = slot_words(simple_slot())
+    model.send_taps(words[:10] + [(words[10][0], 1)])
+    assert model.flags & lm.TAP_FRAMING and model.slot_full == [False, False]
+    model.flags = 0
+    model.send_taps([(w, 0) for w, _ in words] + [(0, 0), (0, 1)])
+    assert model.flags & lm.TAP_FRAMING and model.slot_full == [False, False]
+    model.send_taps(words)
+    assert model.slot_full == [True, False] and model.writer_slot == 1
+
+
+def test_core_reset_resyncs_by_symbol_number():
+    model = model_with_slot()
+    model.beat(1, 0, lm.beat_samples(0, 0))
+    model.reset_core()
+    model.send_taps(slot_words(simple_slot()))
+    assert model.beat(1 | 2 << 1, 0, lm.beat_samples(0, 0)).zero
+    assert model.prepared.symbol == 3
+
+
+def test_table_write_merges_bytes():
+    model = lm.Lauter()
+    model.write_register(0x800 + 8 * 5, 0x000ABCDE)
+    model.write_register(0x804 + 8 * 5, 0xFFF80001)
+    model.write_register(0x800 + 8 * 5, 0x00001200, 0b0010)
+    assert model.table[5] == (lm.signed(0xA12DE, 20), lm.signed(0x80001, 20))
