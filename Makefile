@@ -16,9 +16,10 @@ RTL       ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
 
 export PROJECT BUILD THREADS
 
-# The platform's own list bans ICG*; that only stops synthesis from inferring
-# gates, and the RTL's ICGx1 instances are kept as written. DFFHQx4 is
-# banned because it has no scan twin.
+# The platform's list bans ICG*, which only keeps synthesis from inferring
+# gates. The RTL's ICGx1 instances are kept as written. DFFHQx4 is banned
+# because it has no scan twin, and make's command line is the only place
+# where the platform does not overwrite the list.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) -C $(FLOW_HOME) \

@@ -1,6 +1,6 @@
-=================================
+==================================
 Lauter-ULC Interface Specification
-=================================
+==================================
 
 -----------
 1 Ports
@@ -83,17 +83,17 @@ A tap record is one 64-bit beat, with the fields below.
 
 .. table:: Tap record
 
-   =====  ======================  ==============================================
-   Bits   Field                   Format
-   =====  ======================  ==============================================
-   15:0   coefficient I           Q1.15
-   31:16  coefficient Q           Q1.15
-   39:32  delay                   0 to 255 samples, the rotation table address
-   41:40  port                    0 to 3
-   43:42  layer                   0 to 3
-   44     valid                   0 for a padding record
-   63:45  reserved                written as 0, ignored
-   =====  ======================  ==============================================
+   =====  =============  ============================================
+   Bits   Field          Format
+   =====  =============  ============================================
+   15:0   coefficient I  Q1.15
+   31:16  coefficient Q  Q1.15
+   39:32  delay          0 to 255 samples, the rotation table address
+   41:40  port           0 to 3
+   43:42  layer          0 to 3
+   44     valid          0 for a padding record
+   63:45  reserved       written as 0, ignored
+   =====  =============  ============================================
 
 A slot is 168 x LANES records (336 with two lanes): 14 symbols of LANES lanes of 12 entries, in that
 order, with TLAST on the last. The framing rule of a slot is in the plan, section 5. TREADY is 1 while
@@ -108,44 +108,44 @@ with an OKAY response. Bits not listed read as 0 and ignore writes. The register
 
 .. table:: Registers
 
-   =======  ===========  ======  ======================  =============================================
-   Address  Name         Access  Reset                   Fields
-   =======  ===========  ======  ======================  =============================================
-   0x000    ID           RO      0x4C55_01nn             31:16 0x4C55, 15:8 version 1, 3:0 LANES
-   0x004    SUBCARRIERS  RW      3276                    11:0 subcarriers N of a symbol (0 means 4096)
-   0x008    SHIFT        RW      0                       4:0 output shift
-   0x00C    STATUS       RW1C    0                       sticky flags, below
-   0x010    STATE        RO      see below               core state, below
-   0x800    TABLE        RW      SRAM contents           rotation table window, below
-   =======  ===========  ======  ======================  =============================================
+   =======  ===========  ======  =============  =============================================
+   Address  Name         Access  Reset          Fields
+   =======  ===========  ======  =============  =============================================
+   0x000    ID           RO      0x4C55_01nn    31:16 0x4C55, 15:8 version 1, 3:0 LANES
+   0x004    SUBCARRIERS  RW      3276           11:0 subcarriers N of a symbol (0 means 4096)
+   0x008    SHIFT        RW      0              4:0 output shift
+   0x00C    STATUS       RW1C    0              sticky flags, below
+   0x010    STATE        RO      see below      core state, below
+   0x800    TABLE        RW      SRAM contents  rotation table window, below
+   =======  ===========  ======  =============  =============================================
 
 .. table:: STATUS flags
 
-   ===  ==============  ============================================================================
-   Bit  Name            Set when
-   ===  ==============  ============================================================================
-   0    OUTSIDE         a beat without TUSER is accepted with no symbol open
-   1    EARLY_START     a beat with TUSER is accepted inside an open symbol
-   2    SYMBOL_SKIP     a beat with TUSER finds its symbol not prepared
-   3    LAST_MISMATCH   an accepted beat's TLAST differs from closing a symbol at subcarrier N-1
-   4    TAP_FRAMING     a tap slot breaks the slot framing rule
-   5    PAIR_ORDER      a valid record breaks the pair run rule and is not counted
-   ===  ==============  ============================================================================
+   ===  =============  ========================================================================
+   Bit  Name           Set when
+   ===  =============  ========================================================================
+   0    OUTSIDE        a beat without TUSER is accepted with no symbol open
+   1    EARLY_START    a beat with TUSER is accepted inside an open symbol
+   2    SYMBOL_SKIP    a beat with TUSER finds its symbol not prepared
+   3    LAST_MISMATCH  an accepted beat's TLAST differs from closing a symbol at subcarrier N-1
+   4    TAP_FRAMING    a tap slot breaks the slot framing rule
+   5    PAIR_ORDER     a valid record breaks the pair run rule and is not counted
+   ===  =============  ========================================================================
 
 .. table:: STATE fields
 
-   =====  ================  ======================================================
-   Bits   Name              Meaning
-   =====  ================  ======================================================
-   0      SLOT0_FULL        tap slot 0 is full
-   1      SLOT1_FULL        tap slot 1 is full
-   2      OPEN              a symbol is open
-   3      PREPARED          a symbol is open, or prepared with its first weights ready
-   7:4    SYMBOL            number of the prepared or open symbol
-   8      LOADER_SLOT       slot of the loader's position
-   12:9   LOADER_SYMBOL     symbol of the loader's position
-   16     CORE_RESET        the core domain is in reset
-   =====  ================  ======================================================
+   ====  =============  ==========================================================
+   Bits  Name           Meaning
+   ====  =============  ==========================================================
+   0     SLOT0_FULL     tap slot 0 is full
+   1     SLOT1_FULL     tap slot 1 is full
+   2     OPEN           a symbol is open
+   3     PREPARED       a symbol is open, or prepared with its first weights ready
+   7:4   SYMBOL         number of the prepared or open symbol
+   8     LOADER_SLOT    slot of the loader's position
+   12:9  LOADER_SYMBOL  symbol of the loader's position
+   16    CORE_RESET     the core domain is in reset
+   ====  =============  ==========================================================
 
 STATE reads 0x0001_0000 while the core is in reset. STATUS reads 0 while the core is in reset, and a
 write to it is then ignored with an OKAY response.
@@ -154,12 +154,12 @@ The rotation table holds one step for each delay d. Its window gives each step t
 
 .. table:: Rotation table window
 
-   ===============  ==========================================================
-   Address          Contents
-   ===============  ==========================================================
-   0x800 + 8d       bits 19:0 step I of delay d, Q1.19 (bit 19 the sign)
-   0x804 + 8d       bits 19:0 step Q of delay d, Q1.19
-   ===============  ==========================================================
+   ==========  ====================================================
+   Address     Contents
+   ==========  ====================================================
+   0x800 + 8d  bits 19:0 step I of delay d, Q1.19 (bit 19 the sign)
+   0x804 + 8d  bits 19:0 step Q of delay d, Q1.19
+   ==========  ====================================================
 
 Bits 31:20 of both read as 0. A write changes only the written bytes of the one part, and bits 31:20
 of the data are ignored. A table access made while the core is in reset, or cut by a core reset, ends

@@ -1,6 +1,6 @@
-==========================================
+==============================================
 Lauter-ULC Uplink Weight Expander and Combiner
-==========================================
+==============================================
 
 --------------
 1 Description
@@ -25,22 +25,22 @@ are listed in the table below.
 
 .. table:: Units
 
-   ==================  =======  =========  ===========================================================
-   Unit                Count    Clock      Contents
-   ==================  =======  =========  ===========================================================
-   sample input        1        clk        west-edge input register, paced TREADY, relay per lane
-   tap writer          1        clk        tap stream register, slot framing, tap store writes
-   tap store           4 SRAMs  clk        two slots of 14 symbols of tap records
-   rotation table      1 SRAM   clk        one rotation step for each delay
-   tap loader          1        clk        reads records and steps, writes the tap files
-   tap file            LANES    clk        12 entries of value, step and tag, 2 read and 3 write ports
-   recursion lane      LANES    clk        complex 20x20 multiplier, rounding, pair accumulators
-   weight file         2        clk        2 buffers of 8 pair weights, one write port per lane
-   combining lane      2        clk        complex 16x16 multiply-accumulate, shift, round, saturate
-   sum output          1        clk        output relay and east-edge output register
-   sequencer           1        clk        framing, symbol preparation, passes, buffer states
-   register file       1        axil_clk   AXI4-Lite slave, configuration, status, table window
-   ==================  =======  =========  ===========================================================
+   ==============  =======  ========  ===========================================================
+   Unit            Count    Clock     Contents
+   ==============  =======  ========  ===========================================================
+   sample input    1        clk       west-edge input register, paced TREADY, relay per lane
+   tap writer      1        clk       tap stream register, slot framing, tap store writes
+   tap store       4 SRAMs  clk       two slots of 14 symbols of tap records
+   rotation table  1 SRAM   clk       one rotation step for each delay
+   tap loader      1        clk       reads records and steps, writes the tap files
+   tap file        LANES    clk       12 entries of value, step and tag, 2 read and 3 write ports
+   recursion lane  LANES    clk       complex 20x20 multiplier, rounding, pair accumulators
+   weight file     2        clk       2 buffers of 8 pair weights, one write port per lane
+   combining lane  2        clk       complex 16x16 multiply-accumulate, shift, round, saturate
+   sum output      1        clk       output relay and east-edge output register
+   sequencer       1        clk       framing, symbol preparation, passes, buffer states
+   register file   1        axil_clk  AXI4-Lite slave, configuration, status, table window
+   ==============  =======  ========  ===========================================================
 
 Ports, registers and stream formats are given in the interface specification. This document gives
 the behaviour behind them.
@@ -56,12 +56,12 @@ The block has two clock inputs, given in the table below.
 
 .. table:: Clocks
 
-   ==========  ==========  =====================  ==========================================
-   Clock       Port        Period                 Use
-   ==========  ==========  =====================  ==========================================
-   clk         clk         888.8 ps (1.125 GHz)   everything but the register file
-   axil_clk    axil_clk    1777.6 ps (562.5 MHz)  AXI4-Lite and the register file
-   ==========  ==========  =====================  ==========================================
+   ========  ========  =====================  ================================
+   Clock     Port      Period                 Use
+   ========  ========  =====================  ================================
+   clk       clk       888.8 ps (1.125 GHz)   everything but the register file
+   axil_clk  axil_clk  1777.6 ps (562.5 MHz)  AXI4-Lite and the register file
+   ========  ========  =====================  ================================
 
 The 888.8 ps period is 1/1.125 GHz rounded down to 0.1 ps. The axil_clk input is clk divided by two
 outside the block, with its rising edges on rising edges of clk. Paths between the two domains are
@@ -132,15 +132,15 @@ of a complex number are treated alike and separately.
 
 .. table:: Arithmetic
 
-   ==========  ==============================================================  ==========================
-   Step        Formula                                                        Result
-   ==========  ==============================================================  ==========================
-   load        v = c / 2, exactly (c shifted left by 3 in units of 2^-19)       Q1.19
-   recursion   v' = sat(round(v x s)) with the product exact                    Q1.19
-   weight      w = sat(round(2 x S)), S the exact sum of the pair's values      Q2.14
-   combining   a = sum over four ports of w x x, exact                          36 bits per part
-   output      y = sat20(round(a / 2^shift)), shift from 0 to 31                20-bit integer
-   ==========  ==============================================================  ==========================
+   =========  ===========================================================  ================
+   Step       Formula                                                      Result
+   =========  ===========================================================  ================
+   load       v = c / 2, exactly (c shifted left by 3 in units of 2^-19)   Q1.19
+   recursion  v' = sat(round(v x s)) with the product exact                Q1.19
+   weight     w = sat(round(2 x S)), S the exact sum of the pair's values  Q2.14
+   combining  a = sum over four ports of w x x, exact                      36 bits per part
+   output     y = sat20(round(a / 2^shift)), shift from 0 to 31            20-bit integer
+   =========  ===========================================================  ================
 
 In integers (values and steps in units of 2^-19, weights in units of 2^-14):
 
@@ -175,15 +175,15 @@ lockstep. The stages of one entry are given below.
 
 .. table:: Recursion pass of entry i
 
-   =====  ===========  ========================================================================
-   Stage  Cycle        Work
-   =====  ===========  ========================================================================
-   R0     P+i          one-hot read select, 80-bit read of value and step into the operand register
-   R1     P+i+1        Booth partial products and first compression, value into the pair accumulator
-   R2     P+i+2        last compression, pair weight rounded and saturated
-   R3     P+i+3        prefix-adder sum, rounding and saturation of v', pair weight written to the buffer
-   R4     P+i+4        write-back of v' into entry i
-   =====  ===========  ========================================================================
+   =====  =====  ==================================================================================
+   Stage  Cycle  Work
+   =====  =====  ==================================================================================
+   R0     P+i    one-hot read select, 80-bit read of value and step into the operand register
+   R1     P+i+1  Booth partial products and first compression, value into the pair accumulator
+   R2     P+i+2  last compression, pair weight rounded and saturated
+   R3     P+i+3  prefix-adder sum, rounding and saturation of v', pair weight written to the buffer
+   R4     P+i+4  write-back of v' into entry i
+   =====  =====  ==================================================================================
 
 The loop from the read of an entry to its write-back takes 5 cycles, within the 12 cycles after which
 the entry is read again. A pass writes its buffer from P+3 to P+14, and the buffer is complete after
@@ -229,14 +229,14 @@ count reaches a subcarrier that is already prepared.
 
 .. table:: Weight buffer states
 
-   ========  ============================  =====================================================
-   State     Entered                       Left
-   ========  ============================  =====================================================
-   empty     reset, copy, abandon          a pass starts into it (cycle P-1)
-   filling   a pass starts                 after cycle P+14
-   full      the pass ends                 a beat of an open symbol, or of the opening beat, uses it
-   in use    the beat is accepted          the combining lanes copy it and clear it (next edge)
-   ========  ============================  =====================================================
+   =======  ====================  =========================================================
+   State    Entered               Left
+   =======  ====================  =========================================================
+   empty    reset, copy, abandon  a pass starts into it (cycle P-1)
+   filling  a pass starts         after cycle P+14
+   full     the pass ends         a beat of an open symbol, or of the opening beat, uses it
+   in use   the beat is accepted  the combining lanes copy it and clear it (next edge)
+   =======  ====================  =========================================================
 
 Passes fill the buffers alternately, starting with buffer 0 after each reload. A pass starts when the
 symbol is prepared, fewer than N passes have run since the reload, the buffer that it fills is empty,
@@ -251,29 +251,29 @@ forms one complex product per cycle, four ports for its first layer and four for
 accumulates them exactly. The sum of each layer is shifted, rounded and saturated to 20 bits.
 
 The latency from a sample beat to its sum beat is fixed at 16 cycles. A beat accepted at rising edge n
-gives its sum beat on m_axis_sum_ so that the receiver samples m_axis_sum_tvalid high at edge n+16.
+gives its sum beat on ``m_axis_sum_`` so that the receiver samples m_axis_sum_tvalid high at edge n+16.
 The budget of those cycles is given below.
 
 .. table:: Sample to sum latency
 
-   =========  ========================================================
-   Edge       Event
-   =========  ========================================================
-   n          input register takes the beat
-   n+1        relay registers, framing decision registered
-   n+2        weights, shift and samples copied into the combining lanes
-   n+3..n+10  one product per cycle, two pipeline stages
-   n+12       both layer sums rounded, shifted and saturated
-   n+13..n+14 output relay across the die
-   n+15       east-edge output register
-   n+16       receiver samples the sum
-   =========  ========================================================
+   ===========  ==========================================================
+   Edge         Event
+   ===========  ==========================================================
+   n            input register takes the beat
+   n+1          relay registers, framing decision registered
+   n+2          weights, shift and samples copied into the combining lanes
+   n+3 to n+10  one product per cycle, two pipeline stages
+   n+12         both layer sums rounded, shifted and saturated
+   n+13, n+14   output relay across the die
+   n+15         east-edge output register
+   n+16         receiver samples the sum
+   ===========  ==========================================================
 
 -------------------------
 5 Tap records and slots
 -------------------------
 
-The host streams tap records on s_axis_tap_ (record layout in the interface specification). A slot
+The host streams tap records on ``s_axis_tap_`` (record layout in the interface specification). A slot
 holds 14 symbols of 12 x LANES records each, in the order symbol, lane, entry, and TLAST marks its
 last record. Record r of a slot (r = 12 x LANES x symbol + 12 x lane + entry) is stored at place
 slot x 512 + symbol x 36 + lane x 12 + entry of the tap store. The place selects the SRAM (bits 9:8)
@@ -418,14 +418,14 @@ input and output. The budgets inside the block, after 27 ps of setup uncertainty
 
 .. table:: Port budgets
 
-   ================  =====  ==========================  ============================  ==============
-   Port group        Edge   Outside                     Inside                        Clock
-   ================  =====  ==========================  ============================  ==============
-   s_axis_smp_       west   578 ps in, 578 ps out       283.8 ps in and out           clk
-   m_axis_sum_       east   356 ps out                  505.8 ps                      clk
-   s_axis_tap_       north  400 ps in and out           461.8 ps                      clk
-   s_axil_           north  889 ps in and out           861.6 ps                      axil_clk
-   ================  =====  ==========================  ============================  ==============
+   ===============  =====  =====================  ===================  ========
+   Port group       Edge   Outside                Inside               Clock
+   ===============  =====  =====================  ===================  ========
+   ``s_axis_smp_``  west   578 ps in, 578 ps out  283.8 ps in and out  clk
+   ``m_axis_sum_``  east   356 ps out             505.8 ps             clk
+   ``s_axis_tap_``  north  400 ps in and out      461.8 ps             clk
+   ``s_axil_``      north  889 ps in and out      861.6 ps             axil_clk
+   ===============  =====  =====================  ===================  ========
 
 The sample input register sits at the west pins, and the relay registers carry the samples to both
 combining lanes in the next cycle. TREADY leaves a flop at the west edge with no logic after it. The

@@ -28,10 +28,11 @@ export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# The slow corner sets the mapping. LVT comes first, so flops and clock
-# buffers are LVT, and SLVT is left to the paths that need it.
+# The slow corner sets the mapping, and flops and clock buffers are LVT.
+# SLVT is kept out of mapping, which made 44% of the cells SLVT, and comes
+# only from the setup repair's threshold swaps on critical paths.
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT SLVT
+export ASAP7_USE_VT            = LVT RVT
 
 # The stock adder map (FAx1, HAxp5) is too slow for 888.8 ps at SS, and the
 # generic ABC pass ahead of the Liberty mapping only costs delay.

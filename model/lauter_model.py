@@ -320,7 +320,7 @@ class Lauter:
     def state(self):
         value = int(self.slot_full[0]) | int(self.slot_full[1]) << 1
         if self.open is not None:
-            value |= 1 << 2 | self.open.symbol << 4
+            value |= 1 << 2 | 1 << 3 | self.open.symbol << 4
         elif self.prepared is not None:
             value |= 1 << 3 | self.prepared.symbol << 4
         value |= self.position[0] << 8 | self.position[1] << 9

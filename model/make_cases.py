@@ -31,6 +31,7 @@ RESET_CORE, RESET_AXIL, RESET_BOTH = 1, 2, 3
 STATUS = lm.ADDRESS_STATUS
 STATE = lm.ADDRESS_STATE
 PREPARED = 1 << 3
+SETTLE = 80
 SLVERR = 2
 
 # ----------------------------------------------------------------------------
@@ -114,10 +115,15 @@ class Case:
         self.write(STATUS, mask)
 
     def state(self, mask=0x1FFF):
-        value = self.model.state()
-        if self.model.open is not None:
-            mask &= ~PREPARED
-        self.read(STATE, value, mask)
+        # Read only with the source stopped and the next load and pass 0 done,
+        # so the read and the model refer to the same point of the beat sequence.
+        playing = getattr(self, "open_play", None) is not None
+        if playing:
+            self.wait_done()
+        self.wait(SETTLE)
+        self.read(STATE, self.model.state(), mask)
+        if playing:
+            self.play()
 
     def poll(self, address, value, mask, limit=200):
         self.op(OP_POLL, address, value, mask, limit)
@@ -569,7 +575,7 @@ def framing():
         case.status()
         case.clear_status(clear)
 
-    def run(number, count, lasts=None, first_gap=79, first_user=None, mode=0):
+    def run(number, count, lasts=None, first_gap=79, first_user=None, mode=0, read_at=None):
         indices = []
         for k in range(count):
             user = (1 | number << 1) if k == 0 else 0
@@ -577,6 +583,8 @@ def framing():
                 user = first_user
             last = lasts.get(k, int(k == count - 1)) if lasts is not None else int(k == count - 1)
             indices.append(case.beat(user, last, first_gap if k == 0 else 11, mode))
+            if k == read_at:
+                case.state()
         # flags are read in the 80-cycle gap after TLAST, so no later beat races the clear
         if (lasts or {}).get(count - 1, 1):
             flags_then_clear(indices[-1])
@@ -606,15 +614,15 @@ def framing():
     # a start for a symbol that is not prepared
     run(10, 30)
     run(11, 30)
-    case.wait_accept(len(case.beats) - 1, 100)
     case.state()
 
     # a start numbered past 13 leaves the slot, which is released
     run(14, 30)
-    case.wait_accept(len(case.beats) - 1, 100)
     case.state()
     run(0, 30)
-    run(1, 30)
+
+    # an open symbol reads OPEN and PREPARED with its own number
+    run(1, 30, read_at=12)
     case.wait_done()
     case.clear_status()
     case.status()

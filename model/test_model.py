@@ -245,7 +245,7 @@ def test_slot_fills_and_symbol_opens():
     assert model.slot_full == [True, False] and model.prepared.symbol == 0
     out = model.beat(1, 0, lm.beat_samples(1, 0))
     assert not out.zero and model.open is not None
-    assert model.state() & 0x1FFF == (1 | 1 << 2 | 1 << 9)
+    assert model.state() & 0x1FFF == (1 | 1 << 2 | 1 << 3 | 1 << 9)
 
 
 def test_symbol_closes_at_n_and_next_loads():

@@ -266,10 +266,11 @@ module lauter_tb;
     int     expect_index   [$];
 
     // pacing reference
-    longint last_accept    = -1;
-    bit     last_had_tlast = 0;
-    bit     pacing_known   = 0;
-    int     spacing_checks = 0;
+    longint last_accept      = -1;
+    longint first_after_rise = -1;
+    bit     last_had_tlast   = 0;
+    bit     pacing_known     = 0;
+    int     spacing_checks   = 0;
 
     // figures
     longint subcarrier_total = 0;
@@ -314,6 +315,8 @@ module lauter_tb;
                 accepted_beats++;
                 expect_index.push_back(play_index);
                 last_accept    = cycle;
+                if (rst_n && core_rise > 0 && cycle >= core_rise && first_after_rise < core_rise)
+                    first_after_rise = cycle;
                 last_had_tlast = control[21];
                 pacing_known   = 1;
             end
@@ -383,19 +386,22 @@ module lauter_tb;
     // Tap source
     // ------------------------------------------------------------------------
 
-    int tap_index     = 0;
-    int tap_end       = 0;
-    int tap_gap       = 0;
-    int tap_idle      = 0;
-    int tap_accepted  = 0;
-    longint tap_accept_cycle = 0;
-    bit tap_presented = 0;
+    int     tap_index            = 0;
+    int     tap_end              = 0;
+    int     tap_gap              = 0;
+    int     tap_idle             = 0;
+    int     tap_accepted         = 0;
+    longint tap_accept_cycle     = 0;
+    longint tap_first_after_rise = -1;
+    bit     tap_presented        = 0;
 
     always @(posedge clk) begin : tap_source
         if (s_axis_tap_tvalid && s_axis_tap_tready) begin
             tap_index++;
             tap_accepted++;
             tap_accept_cycle = cycle;
+            if (rst_n && core_rise > 0 && cycle >= core_rise && tap_first_after_rise < core_rise)
+                tap_first_after_rise = cycle;
             tap_idle = 0;
             tap_presented = 0;
             s_axis_tap_tvalid <= 1'b0;
@@ -648,6 +654,7 @@ module lauter_tb;
         #(offset);
         rst_n = 1'b1;
         repeat (8) @(posedge clk);
+        #(offset);
         axil_rst_n = 1'b1;
         axil_abort = 0;
     endtask
@@ -681,11 +688,11 @@ module lauter_tb;
             while (!(rst_n && core_high >= 1))
                 @(posedge clk);
             rise = core_rise;
-            while (last_accept < rise && cycle < rise + 60)
+            while (first_after_rise < rise && cycle < rise + 60)
                 @(posedge clk);
-            if (last_accept != rise + 4)
+            if (first_after_rise != rise + 4)
                 fail($sformatf("first sample beat after the reset accepted at edge %0d, expected 5",
-                               last_accept - rise + 1));
+                               first_after_rise - rise + 1));
         end
     endtask
 
@@ -703,11 +710,11 @@ module lauter_tb;
             while (!(rst_n && core_high >= 1))
                 @(posedge clk);
             rise = core_rise;
-            while (tap_accept_cycle < rise && cycle < rise + 60)
+            while (tap_first_after_rise < rise && cycle < rise + 60)
                 @(posedge clk);
-            if (tap_accept_cycle != rise + 4)
+            if (tap_first_after_rise != rise + 4)
                 fail($sformatf("first tap record after the reset accepted at edge %0d, expected 5",
-                               tap_accept_cycle - rise + 1));
+                               tap_first_after_rise - rise + 1));
         end
     endtask
 

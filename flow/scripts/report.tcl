@@ -71,10 +71,6 @@ puts [exec cat $out/summary.txt]
 # Batch sessions have no display, so Qt draws offscreen.
 if {[ord::openroad_gui_compiled]} {
     set ::env(QT_QPA_PLATFORM) offscreen
-    gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Layers/M1" visible true
-    gui::set_display_controls "Layers/M9" visible true
-    gui::set_display_controls "Instances/Physical/*" visible false
     save_image -resolution 0.3 $out/layout.png
 }
 
