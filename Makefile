@@ -34,7 +34,7 @@ STAGE = cd $(BUILD) && $(OPENROAD) -exit -no_init -threads $(THREADS)
 TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 
-.PHONY: all synth scan floorplan pdn place report check span ci clean FORCE
+.PHONY: all synth scan floorplan pdn place report check span early cases model unit test ci clean FORCE
 
 all: report
 
@@ -137,7 +137,45 @@ span: $(BUILD)/3_4_detail_place.odb
 check: $(BUILD)/3_4_detail_place.odb
 	$(STAGE) $(PROJECT)/scripts/check_floorplan.tcl
 
-ci: check span
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+
+UNIT_BENCHES := prefix_adder_tb recursion_lane_tb combining_tb register_file_tb tap_loader_tb sequencer_tb
+SRAM_MODEL   := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+SIGNOFF_CFG  := signoff/lauter.toml
+
+# The generated cases must equal what the model makes of them now.
+cases:
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+model:
+	python3 -m pytest -q model/test_model.py
+
+unit:
+	@mkdir -p $(BUILD)/unit
+	@for bench in $(UNIT_BENCHES); do \
+	    file=$$(grep -l "^module $$bench" tests/unit/*.sv); \
+	    verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	        --top-module $$bench -Mdir $(BUILD)/unit/$$bench -o sim $$file $(RTL) \
+	        tests/models/ICGx1_ASAP7_75t_L.sv $(SRAM_MODEL) > $(BUILD)/unit/$$bench.build.log 2>&1 \
+	        || { echo "$$bench: build failed"; exit 1; }; \
+	    timeout 120 $(BUILD)/unit/$$bench/sim > $(BUILD)/unit/$$bench.log 2>&1 || true; \
+	    grep -q "^PASS" $(BUILD)/unit/$$bench.log && ! grep -q "FAIL" $(BUILD)/unit/$$bench.log \
+	        || { echo "$$bench: FAIL"; tail -5 $(BUILD)/unit/$$bench.log; exit 1; }; \
+	    echo "$$bench: PASS"; \
+	done
+
+# Functional sign-off groups that need only the sources
+test: cases model unit
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# Constraints and taps on the placed database
+early: $(BUILD)/3_4_detail_place.odb
+	signoff run $(SIGNOFF_CFG) --early $(BUILD)/3_4_detail_place.odb -j $(THREADS)
+
+ci: test place early check
 
 clean:
 	rm -rf $(BUILD)

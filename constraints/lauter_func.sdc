@@ -83,6 +83,10 @@ set_output_delay {*}$core -min 0   [get_ports s_axis_tap_tready]
 # clk: scan ports
 # ----------------------------------------------------------------------------
 
+# Functional mode holds scan_en at 0. The scan enable tree is timed in the
+# shift mode, at its own 10 ns period.
+set_case_analysis 0 [get_ports scan_en]
+
 set scan_budget [expr {0.3 * $core_period}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core -max $scan_budget $scan_inputs

@@ -370,10 +370,10 @@ def pairs():
     lane1 = [record(rng, delays, 1, port + 1) for port in range(3) for _ in range(4)]
     symbols.append(lane0 + lane1)
 
-    # a pair that comes back after another pair broke its run
+    # a pair that comes back after another pair broke its run, twice in a row
     broken = [record(rng, delays, 2, 0) for _ in range(3)] + [record(rng, delays, 2, 1)] * 2
-    broken += [record(rng, delays, 2, 0)] + [record(rng, delays, 3, 3)] * 6
-    broken += [record(rng, delays, 2, 1)] + [record(rng, delays, 1, 2)] * 11
+    broken += [record(rng, delays, 2, 0) for _ in range(2)] + [record(rng, delays, 3, 3)] * 5
+    broken += [record(rng, delays, 2, 1) for _ in range(2)] + [record(rng, delays, 1, 2)] * 10
     symbols.append(broken)
     assert len(symbols) == lm.SYMBOLS
 
@@ -489,6 +489,22 @@ def config():
 # Coefficients at the corners of Q1.15
 # ----------------------------------------------------------------------------
 
+# Delay, step and coefficient of two lane 1 taps. Within a few passes their
+# imaginary product lands within 4 of a rounding step, with bit 2 of the
+# multiplier's final compression live, so an error there moves a weight.
+ROUNDING_TAPS = {98: ((-82897, 517693), (13093, 5043)),
+                 99: ((-141477, -504839), (16423, -16282))}
+
+
+def near_rounding(coefficient, step, passes):
+    value = lm.load_value(coefficient)
+    for _ in range(passes):
+        product = value[0] * step[1] + value[1] * step[0] + (1 << 18)
+        if (product + 4) % (1 << 19) < 8:
+            return True
+        value = lm.recursion(value, step)
+    return False
+
 
 def corners():
     case = Case("corners", 5)
@@ -499,6 +515,7 @@ def corners():
              12: ((1 << 19) - 1, -(1 << 19)), 13: (-(1 << 19), -(1 << 19))}
     case.unit_table(unit_delays)
     case.table(large)
+    case.table({delay: step for delay, (step, _) in ROUNDING_TAPS.items()})
 
     symbols = []
     taps = [Record(corner[index % 4], unit_delays[index % 6], index % 4, index // 4 % 4)
@@ -512,6 +529,12 @@ def corners():
                     for _ in range(1 + (layer == port))] + [PADDING] * 4)
     while len(symbols) < lm.SYMBOLS:
         symbols.append(random_symbol(rng, unit_delays, size=32768))
+    lane0 = [Record((rng.randrange(-9000, 9000), rng.randrange(-9000, 9000)), rng.choice(unit_delays), port, 0)
+             for port in range(4)]
+    lane1 = [Record(coefficient, delay, 1 + index, 2 + index)
+             for index, (delay, (step, coefficient)) in enumerate(ROUNDING_TAPS.items())]
+    assert all(near_rounding(coefficient, step, 8) for step, coefficient in ROUNDING_TAPS.values())
+    symbols[4] = lane0 + [PADDING] * 8 + lane1 + [PADDING] * 10
     for records in symbols:
         assert lm.mark_runs(records)[1] == 0
 
@@ -531,7 +554,8 @@ def corners():
     case.symbol(0, 3276, first_gap=0, hooks=next_config(200, 0))
     case.symbol(1, 200, mode=15, hooks=next_config(100, 31))
     case.symbol(2, 100, mode=15, hooks=next_config(50, 16))
-    case.symbol(3, 50, mode=15)
+    case.symbol(3, 50, mode=15, hooks=next_config(16, 12))
+    case.symbol(4, 16)
     case.wait_done()
     case.status()
     assert case.model.flags == 0
@@ -557,7 +581,13 @@ def framing():
     case.status()
     case.state()
     case.clear_status(lm.TAP_FRAMING)
-    case.send_taps([(word, 0) for word, _ in words] + [(0, 0)] * 4 + [(0, 1)])
+    case.send_taps([(word, 0) for word, _ in words])
+    case.wait_taps()
+    case.status()
+    case.clear_status(lm.TAP_FRAMING)
+
+    # the discarded tail must not raise the flag again
+    case.send_taps([(0, 0)] * 4 + [(0, 1)])
     case.wait_taps()
     case.status()
     case.state()

@@ -57,6 +57,10 @@ Hold at the fast corner reads -49.9 ps before the clock tree. The worst paths
 are AXI4-Lite inputs, where the 60 ps late source latency of ``axil_clk``
 meets a minimum input delay of 0. Hold is repaired after the clock tree.
 
-The span report, the floorplan check and the early sign-off were not part of
-these runs. Timing of the SRAMs rests on their typical-only view and is an
-estimate.
+The floorplan check passed on the LVT RVT run. The span report failed it: 6
+of 3,112 read paths exceed 35 um, the worst 37.96 um from a step bit of the
+lane 1 tap file to its operand register. An earlier run of the same flow on
+an older RTL measured 31.21 um. Shrinking the regions (member density 0.65
+instead of 0.55) gave 37.48 um and a setup WNS of -88.8 ps, so it was
+reverted. The early sign-off was not run. Timing of the SRAMs rests on their
+typical-only view and is an estimate.

@@ -47,7 +47,7 @@ proc lane_centre {index} {
 
 # Each region is a square at this density of its members' area, which keeps
 # every file bit within reach of the operand register it feeds.
-set density 0.65
+set density 0.55
 
 # Region edges fall on the site and row grid, or the placer counts the
 # partial rows around them as blocked.

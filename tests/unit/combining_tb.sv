@@ -8,7 +8,7 @@ module combining_tb;
     localparam int BEATS      = 300;
     localparam int LATENCY    = 16;
     localparam int BEAT_GAP   = 12;
-    localparam int SYMBOL_GAP = 64;
+    localparam int SYMBOL_GAP = 80;
 
     // ------------------------------------------------------------------------
     // Clock and resets
@@ -59,6 +59,7 @@ module combining_tb;
     logic [4:0]   shift;
     logic         sum_last;
     logic [1:0]   sum_valid;
+    logic [1:0]   lane_last;
     logic [79:0]  sum_data [2];
 
     logic [159:0] m_axis_sum_tdata;
@@ -100,10 +101,12 @@ module combining_tb;
             .rst_n     (rst_n),
             .copy      (copy),
             .zero      (zero),
+            .last      (beat_last),
             .weights   (read_data[c]),
             .shift     (shift),
             .samples   (relay[c]),
             .sum_valid (sum_valid[c]),
+            .sum_last  (lane_last[c]),
             .sum_data  (sum_data[c])
         );
     end
@@ -111,6 +114,7 @@ module combining_tb;
     sum_output u_output (
         .clk               (clk),
         .rst_n             (rst_n),
+        .rst_sync_n        (rst_sync_n),
         .sum_valid         (sum_valid[0]),
         .sum_last          (sum_last),
         .sum_data          ({sum_data[1], sum_data[0]}),
@@ -153,7 +157,6 @@ module combining_tb;
     logic       copy_buffer;
     logic       held_zero;
     logic [4:0] held_shift;
-    logic       held_last;
     logic       offer_zero;
     logic [4:0] offer_shift;
 
@@ -176,15 +179,13 @@ module combining_tb;
             held_zero  <= offer_zero;
             held_shift <= offer_shift;
         end
-        if (copy)
-            held_last <= beat_last;
     end
 
     assign read_buffer = copy_buffer;
     assign clear       = copy ? (2'b01 << copy_buffer) : 2'b00;
     assign zero        = held_zero;
     assign shift       = held_shift;
-    assign sum_last    = held_last;
+    assign sum_last    = lane_last[0];
 
     // ------------------------------------------------------------------------
     // Reference model
