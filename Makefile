@@ -66,7 +66,7 @@ $(BUILD)/stamps/place.md5: $(BUILD)/2_5_pdn.odb FORCE
 	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/regions.tcl $(TCL)/global_place.tcl $(TCL)/repair.tcl $(TCL)/detail_place.tcl)
 
 $(BUILD)/stamps/report.md5: $(BUILD)/3_4_detail_place.odb FORCE
-	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/report.tcl)
+	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/report.tcl $(TCL)/picture.tcl $(TCL)/picture.py)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -130,6 +130,8 @@ report: $(BUILD)/report/timing.rpt
 
 $(BUILD)/report/timing.rpt: $(BUILD)/stamps/report.md5
 	$(STAGE) $(TCL)/report.tcl 2>&1 | tee $(BUILD)/4_report.log
+	$(STAGE) $(TCL)/picture.tcl > $(BUILD)/4_picture.log 2>&1
+	python3 $(TCL)/picture.py $(BUILD)/report/cells.txt $(BUILD)/report/layout.png
 
 span: $(BUILD)/3_4_detail_place.odb
 	$(STAGE) $(PROJECT)/scripts/span_report.tcl

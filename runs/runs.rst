@@ -1,16 +1,23 @@
 Runs
 ====
 
-Each row is one run of ``make report``, placed and not routed, with setup at
-SS and hold at FF before the clock tree (ideal clocks, 5% OCV).
+Each placed row is one run of ``make report``, not routed, with setup at SS
+and hold at FF before the clock tree (ideal clocks, 5% OCV). Synthesis rows
+give the cell count and area of the synthesized netlist, SRAMs included.
 
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 Run    Vt mapping      Stage    WNS (ps)  TNS (ps)    Hold ps   Overflow  DRC count  Area (um2)  Span (um)
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
+S2     LVT RVT SLVT    synth    not run   not run     not run   none      none       11,199      not run
+S3     LVT RVT SLVT    synth    not run   not run     not run   none      none       13,274      not run
 1      LVT RVT SLVT    placed   -24.6     -1,048      -54.1     none      none       8,124       not run
 2      LVT RVT         placed   -54.1     -4,944      -49.9     none      none       8,141       37.96
 3      LVT RVT         placed   -88.8     -83,447     -49.7     none      none       8,144       37.48
+4      LVT RVT         placed   +57.0     0           -49.8     none      none       8,045       4.48
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
-Run 3 used smaller placement regions and was reverted. Runs 1 and 2 are
-described in the record Placement runs: threshold voltage mix.
+Runs S2 and S3 are the first syntheses with two and three recursion lanes
+(record First synthesis: lane count). Run 3 used smaller placement regions
+and was reverted. Runs 1 and 2 are described in the record Placement runs:
+threshold voltage mix, and run 4 in Placement run 4: scan enable and read
+spans.

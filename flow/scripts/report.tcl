@@ -64,14 +64,4 @@ foreach {label value} [list \
 close $summary
 puts [exec cat $out/summary.txt]
 
-# ----------------------------------------------------------------------------
-# Layout picture
-# ----------------------------------------------------------------------------
-
-# Batch sessions have no display, so Qt draws offscreen.
-if {[ord::openroad_gui_compiled]} {
-    set ::env(QT_QPA_PLATFORM) offscreen
-    save_image -resolution 0.3 $out/layout.png
-}
-
 file rename -force $out/timing.rpt.new $out/timing.rpt
