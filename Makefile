@@ -169,15 +169,17 @@ unit:
 	    echo "$$bench: PASS"; \
 	done
 
+include flow/checks.mk
+
 # Functional sign-off groups that need only the sources
-test: cases model unit
+test: cases model unit fourstate latency
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: $(BUILD)/3_4_detail_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/3_4_detail_place.odb -j $(THREADS)
 
-ci: test place early check
+ci: test place early check span vt_share fourstate_netlist
 
 clean:
 	rm -rf $(BUILD)

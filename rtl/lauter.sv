@@ -394,6 +394,8 @@ module lauter #(
 
     for (genvar side = 0; side < 2; side++) begin : g_combine
 
+        localparam int SIDE = side;
+
         logic [LANES-1:0] write_enable;
         logic [255:0]     weights;
 
@@ -424,7 +426,7 @@ module lauter #(
             .last      (combine_last),
             .weights   (weights),
             .shift     (combine_shift),
-            .samples   (side == 0 ? relay0 : relay1),
+            .samples   (SIDE == 0 ? relay0 : relay1),
             .sum_valid (sum_valid[side]),
             .sum_last  (sum_last[side]),
             .sum_data  (sum_data[side*80 +: 80])

@@ -21,7 +21,24 @@ that gave it. Placed timing is at SS with 5% OCV, uncertainty and ideal clocks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-@TARGETS@
+| Core clock, setup at SS | 1.125 GHz (888.8 ps) | +57.0 ps WNS, placed, ideal clocks | placement run 4 |
+| Hold at FF | 8 ps uncertainty | -49.8 ps before the clock tree (not repaired yet) | placement run 4 |
+| AXI4-Lite clock | 562.5 MHz, synchronous | +405 ps worst axil_clk path, placed | placement run 4 |
+| Scan shift | 100 MHz | not timed yet (chains not stitched) | none |
+| Sample input, west | 578 ps in, 578 ps TREADY out | in the SDC; within the +57.0 ps WNS | placement run 4 |
+| Partial-sum output, east | 356 ps out | in the SDC; within the +57.0 ps WNS | placement run 4 |
+| Tap stream and AXI4-Lite, north | 400 ps and 889 ps | in the SDC; within the WNS | placement run 4 |
+| SLVT share | at most 32% of cells | 0.0% | placement run 4 |
+| Outline | 3:2, 52% at RTL freeze | 190.35 x 126.90 um, 51.7% at the floorplan (not frozen) | placement run 4 |
+| Signal layers | M1 to M7 | not routed yet | none |
+| Static IR drop | 2% per rail | not run | none |
+| Recursion loop | at most 12 cycles | 5 cycles for every entry | `make latency` |
+| Sample-to-output latency | constant, at most 24 cycles | 16, constant | bench workload run |
+| Subcarrier rate | 12 cycles | 12.000 | bench workload run |
+| Symbol time | 40,178 cycles | 39,380 | bench workload run |
+| Read span, file bit to operand | at most 35 um | 4.48 um, placed | placement run 4 |
+| Size | about 50,000 cells | 60,019 synthesized, 56,955 placed | first synthesis, placement run 4 |
+| Coverage and mutants | sign-off bars | pass | `make test` |
 
 ## Tests
 
@@ -29,10 +46,23 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, the unit benches, and `signoff run signoff/lauter.toml --only
-lock,design,bench,coverage,mutants`, then synthesis and the flow through detailed placement, the
-early sign-off check of constraints and taps on the placed database, and the floorplan check.
-`make test` runs the verification part alone. CI starts from `.ci/run`.
+It runs the model tests, the unit benches, the four-state simulation of the RTL, the latency
+checks and `signoff run signoff/lauter.toml --only lock,design,bench,coverage,mutants`. It then
+runs synthesis and the flow through detailed placement, the early sign-off check of constraints and
+taps on the placed database, the floorplan check, the span report, the threshold mix count and the
+four-state simulation of the synthesized netlist. `make test` runs the verification part alone. CI
+starts from `.ci/run`.
+
+The project's own checks cover what the sign-off command does not measure. Each was seen to fail
+on a bad input.
+
+| Check | Command | Target |
+|---|---|---|
+| four-state simulation | `make fourstate`, `make fourstate_netlist` | no control output unknown after reset |
+| latencies | `make latency` | recursion loop at most 12 cycles, sample to output constant and at most 24 |
+| read spans | `make span` | every file bit within 35 um of its operand register |
+| threshold mix | `make vt_share` | SLVT at most 32% of cells |
+| floorplan | `make check` | outline, utilization, pin sides, SRAM placement, layers, scan flops |
 
 ## Tools
 
@@ -75,4 +105,13 @@ the content of its inputs changes.
 
 ## Open items
 
-@OPEN@
+- The design is not routed. Scan stitching, the clock trees, hold repair, routing, GDS and the
+  whole sign-off run come next, so no check of the timing, layout or decks groups has a figure yet.
+- Scan shift timing and the scan shift simulation through every chain wait for the stitched chains.
+- The RTL is not frozen, so the outline is not frozen either.
+- Three drawn mutants survive and are argued to change no port. One (tap loader, record register
+  loaded every cycle) was shown equal to the design by a k-induction proof made outside the
+  repository. The other two (tap loader, an extra bit in the first record select; register file,
+  table part register loaded on every edge) rest on reasoning only.
+- Flat timing across a hierarchy does not apply: the block is flat, with one level.
+- SRAM timing rests on a typical-only view, so every SRAM figure is an estimate.
