@@ -451,6 +451,13 @@ west to east: the sample relay at the west edge, the combining lane with its wei
 recursion lane with its tap file, then the output relay at the east edge. The sample input register
 lies on the west edge between the two slices.
 
+The outline follows from the synthesized netlist with scan flops swapped in. At LANES = 2 it holds
+8,284.2 um2 of cells and 3,511.2 um2 of SRAMs, so 52% utilization asks for a core of 22,683 um2.
+With a 2.16 um margin on every side and the die height rounded up to whole 0.54 um rows, the die is
+190.35 by 126.90 um (3:2) and the core 186.03 by 122.58 um, which the cells and SRAMs fill to 51.7%.
+The five SRAMs take 83.6 um of the core width and 42.0 um of its height. Below them, after a 2 um
+gap, 78.58 um of core height remain for the two slices, 39.29 um each.
+
 Each tap file and each weight file lies in a placement region together with its lane's operand
 registers. Every read path from a file bit to the operand register that it feeds must span 35 um or
 less, which the span report checks on the placed and routed database.
