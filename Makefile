@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # Makefile
-# Synthesis, floorplan, power grid and placement of lauter
+# Synthesis, placement, scan, clock trees and routing of lauter
 # ----------------------------------------------------------------------------
 
 SHELL        := /bin/bash
@@ -33,8 +33,9 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 STAGE = cd $(BUILD) && $(OPENROAD) -exit -no_init -threads $(THREADS)
 TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
+SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: all synth scan floorplan pdn place report check span early cases model unit test ci clean FORCE
+.PHONY: all synth scan floorplan pdn place stitch cts groute route final gds report check span early cases model unit test ci clean FORCE
 
 all: report
 
@@ -64,6 +65,24 @@ $(BUILD)/stamps/pdn.md5: $(BUILD)/2_4_taps.odb FORCE
 
 $(BUILD)/stamps/place.md5: $(BUILD)/2_5_pdn.odb FORCE
 	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/regions.tcl $(TCL)/global_place.tcl $(TCL)/repair.tcl $(TCL)/detail_place.tcl)
+
+$(BUILD)/stamps/stitch.md5: $(BUILD)/3_4_detail_place.odb FORCE
+	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/chains.tcl $(TCL)/stitch.tcl)
+
+$(BUILD)/stamps/cts.md5: $(BUILD)/4_1_stitch.odb FORCE
+	$(call stamp,$< $(SDC) $(SHIFT) $(TCL)/open.tcl $(TCL)/chains.tcl $(TCL)/clocks.tcl $(TCL)/cts.tcl $(TCL)/cts_repair.tcl $(TCL)/shift_hold.tcl)
+
+$(BUILD)/stamps/groute.md5: $(BUILD)/4_4_shift_hold.odb FORCE
+	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/global_route.tcl)
+
+$(BUILD)/stamps/route.md5: $(BUILD)/5_1_global_route.odb FORCE
+	$(call stamp,$< $(TCL)/open.tcl $(TCL)/detail_route.tcl)
+
+$(BUILD)/stamps/final.md5: $(BUILD)/5_2_detail_route.odb FORCE
+	$(call stamp,$< $(SDC) $(SHIFT) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/chains.tcl $(TCL)/fill.tcl $(TCL)/shift_report.tcl)
+
+$(BUILD)/stamps/gds.md5: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def $(STREAM_LEFS) $(STREAM_GDS))
 
 $(BUILD)/stamps/report.md5: $(BUILD)/3_4_detail_place.odb FORCE
 	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/report.tcl $(TCL)/picture.tcl $(TCL)/picture.py)
@@ -121,6 +140,77 @@ $(BUILD)/3_4_detail_place.odb: $(BUILD)/stamps/place.md5
 	$(STAGE) $(TCL)/global_place.tcl 2>&1 | tee $(BUILD)/3_2_global_place.log
 	$(STAGE) $(TCL)/repair.tcl       2>&1 | tee $(BUILD)/3_3_repair.log
 	$(STAGE) $(TCL)/detail_place.tcl 2>&1 | tee $(BUILD)/3_4_detail_place.log
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+stitch: $(BUILD)/4_1_stitch.odb
+
+$(BUILD)/4_1_stitch.odb: $(BUILD)/stamps/stitch.md5
+	$(STAGE) $(TCL)/stitch.tcl 2>&1 | tee $(BUILD)/4_1_stitch.log
+
+# ----------------------------------------------------------------------------
+# Clock trees and hold
+# ----------------------------------------------------------------------------
+
+cts: $(BUILD)/4_4_shift_hold.odb
+
+$(BUILD)/4_4_shift_hold.odb: $(BUILD)/stamps/cts.md5
+	$(STAGE) $(TCL)/cts.tcl        2>&1 | tee $(BUILD)/4_2_cts.log
+	$(STAGE) $(TCL)/cts_repair.tcl 2>&1 | tee $(BUILD)/4_3_cts_repair.log
+	$(STAGE) $(TCL)/shift_hold.tcl 2>&1 | tee $(BUILD)/4_4_shift_hold.log
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+groute: $(BUILD)/5_1_global_route.odb
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/stamps/groute.md5
+	$(STAGE) $(TCL)/global_route.tcl 2>&1 | tee $(BUILD)/5_1_global_route.log
+
+route: $(BUILD)/5_2_detail_route.odb
+
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/route.md5
+	$(STAGE) $(TCL)/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_detail_route.log
+
+final: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(BUILD)/stamps/final.md5
+	$(STAGE) $(TCL)/fill.tcl         2>&1 | tee $(BUILD)/5_3_fill.log
+	$(STAGE) $(TCL)/shift_report.tcl 2>&1 | tee $(BUILD)/5_4_shift_report.log
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout finds the LEFs of its technology file from the DEF's folder, and
+# loses every via, with a warning only, when they are not there. The
+# fakeram_256x64 abstract has no layout, so its cell stays empty.
+ASAP7       := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ASAP7)/lef/fakeram_256x64.lef
+STREAM_GDS  := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/stamps/gds.md5
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template      $(ASAP7)/KLayout/asap7.lyt \
+	    --output        $(BUILD)/klayout.lyt \
+	    --reference-dir $(BUILD) \
+	    --lef-files     $(STREAM_LEFS)
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz \
+	    -rd design_name=lauter \
+	    -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(STREAM_GDS)" \
+	    -rd seal_file= \
+	    -rd layer_map= \
+	    -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Reports and checks

@@ -4,6 +4,8 @@ Runs
 Each placed row is one run of ``make report``, not routed, with setup at SS
 and hold at FF before the clock tree (ideal clocks, 5% OCV). Synthesis rows
 give the cell count and area of the synthesized netlist, SRAMs included.
+Rows after the clock tree have propagated clocks, and the global route rows
+are timed on the global routes.
 
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 Run    Vt mapping      Stage    WNS (ps)  TNS (ps)    Hold ps   Overflow  DRC count  Area (um2)  Span (um)
@@ -14,10 +16,15 @@ S3     LVT RVT SLVT    synth    not run   not run     not run   none      none  
 2      LVT RVT         placed   -54.1     -4,944      -49.9     none      none       8,141       37.96
 3      LVT RVT         placed   -88.8     -83,447     -49.7     none      none       8,144       37.48
 4      LVT RVT         placed   +57.0     0           -49.8     none      none       8,045       4.48
+5      LVT RVT         cts      +13.4     0           -0.9      none      none       8,802       not run
+5      LVT RVT         groute   -42.9     -342.7      -6.7      0         not run    8,823       not run
+6      LVT RVT         groute   -10.1     -25.4       +1.1      0         not run    8,823       not run
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
 (record First synthesis: lane count). Run 3 used smaller placement regions
 and was reverted. Runs 1 and 2 are described in the record Placement runs:
 threshold voltage mix, and run 4 in Placement run 4: scan enable and read
-spans.
+spans. Runs 5 and 6 are described in the record Runs 5 and 6: scan chains,
+clock trees and global route, and the routing of run 6 in Run 6: detailed
+routing.

@@ -1,0 +1,50 @@
+Run 6: detailed routing
+=======================
+
+The detailed router ran on the global routes of run 6 (no overflow, -10.1 ps
+setup WNS at SS and +1.1 ps hold at FF on the global routes), with signals
+on M2 to M7 and clocks on M4 to M7:
+
+.. code-block:: text
+
+   openroad -exit -no_init -threads 8 flow/scripts/detail_route.tcl
+
+Cause
+-----
+
+The first attempt stopped in the first iteration, 5 minutes in:
+
+.. code-block:: text
+
+   [WARNING DRT-0419] No routing tracks pass through the center of Term u_rotation_table/u_sram/u_ram/addr_in[5]
+   [ERROR DRT-0255] Maze Route cannot find path of net u_rotation_table/sram_address\[5\] in worker of
+                    routeBox ( 143640 119700 ) ( 147630 123690 ).
+
+Every signal pin of all five SRAMs (139 each) had the warning. The
+fakeram_256x64 pins are 24 nm squares on M4 whose centres lie 12 nm above a
+multiple of 48 nm in the macro, so the macro's origin must be a multiple of
+48 nm for them to meet the platform's M4 tracks (offset 12 nm, pitch 48 nm).
+The SRAMs stand flush with the core's north edge at y = 82.740 um, which is
+not, and every pin centre lies 12 nm off its nearest track.
+
+Fix
+---
+
+Before detailed routing the M4 track pattern is set to an offset of 48 nm,
+through the SRAM pin centres, and the 298 M4 ports on the west and east
+edges are moved by 12 nm onto the new tracks. Nothing else in the layout has
+shapes on M4. The lasting fix is in the floorplan: a die height that is a
+multiple of 2.16 um (four row pairs) puts the flush SRAMs on the platform's
+tracks, and then the M4 tracks and ports can stay as they are.
+
+With the new tracks the warning is gone and the router passed the point of
+the first failure.
+
+.. table:: Violations by iteration
+
+   =========  ==========  ============
+   Iteration  Violations  Time (min)
+   =========  ==========  ============
+   0          23,980      17.6
+   1          4,656       26.0
+   =========  ==========  ============
