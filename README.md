@@ -9,28 +9,31 @@ is accepted and one sum beat produced every 12 cycles. The block holds about 57,
 
 ![Placed layout](runs/placed_layout.png)
 
-The design is **not signed off**. It is placed, not yet routed, and no whole sign-off run has been
-made. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+The design is **not signed off**. It is placed, its scan chains are stitched, both clock trees are
+built and it is routed globally. Detailed routing, the GDS and a whole sign-off run have not yet
+landed. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets
 
 The table gives each target of the specification against its latest measured figure and the run
-that gave it. Placed timing is at SS with 5% OCV, uncertainty and ideal clocks.
+that gave it. Timing is at SS (setup) and FF (hold) with 5% OCV and the specification's
+uncertainty. Placed figures have ideal clocks; global route figures have the built trees and are
+timed on the global routes, not on extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.8 ps) | +57.0 ps WNS, placed, ideal clocks | placement run 4 |
-| Hold at FF | 8 ps uncertainty | -49.8 ps before the clock tree (not repaired yet) | placement run 4 |
+| Core clock, setup at SS | 1.125 GHz (888.8 ps) | -10.1 ps WNS, -25.4 ps TNS after global route (+57.0 ps placed) | run 6 (placement run 4) |
+| Hold at FF | 8 ps uncertainty | +1.1 ps after global route | run 6 |
 | AXI4-Lite clock | 562.5 MHz, synchronous | +405 ps worst axil_clk path, placed | placement run 4 |
-| Scan shift | 100 MHz | not timed yet (chains not stitched) | none |
+| Scan shift | 100 MHz | +6,475 ps setup, +5.0 ps hold after the tree | run 5 |
 | Sample input, west | 578 ps in, 578 ps TREADY out | in the SDC; within the +57.0 ps WNS | placement run 4 |
 | Partial-sum output, east | 356 ps out | in the SDC; within the +57.0 ps WNS | placement run 4 |
 | Tap stream and AXI4-Lite, north | 400 ps and 889 ps | in the SDC; within the WNS | placement run 4 |
 | SLVT share | at most 32% of cells | 0.0% | placement run 4 |
 | Outline | 3:2, 52% at RTL freeze | 190.35 x 126.90 um, 51.7% at the floorplan (not frozen) | placement run 4 |
-| Signal layers | M1 to M7 | not routed yet | none |
+| Signal layers | M1 to M7 | global routes on M2 to M7, no overflow | run 6 |
 | Static IR drop | 2% per rail | not run | none |
 | Recursion loop | at most 12 cycles | 5 cycles for every entry | `make latency` |
 | Sample-to-output latency | constant, at most 24 cycles | 16, constant | bench workload run |
@@ -39,6 +42,7 @@ that gave it. Placed timing is at SS with 5% OCV, uncertainty and ideal clocks.
 | Read span, file bit to operand | at most 35 um | 4.48 um, placed | placement run 4 |
 | Size | about 50,000 cells | 60,019 synthesized, 56,955 placed | first synthesis, placement run 4 |
 | Coverage and mutants | sign-off bars | pass | `make test` |
+| Clock insertion delay | axil_clk tree at the clk tree's | clk 306.5 ps, axil_clk 294.7 ps at SS | run 6 |
 
 ## Tests
 
@@ -97,6 +101,12 @@ the flow. Python 3 with pytest runs the model tests.
 | `make pdn` | power grid |
 | `make place` | regions, global placement, repair, detailed placement |
 | `make report` | timing reports and the layout picture |
+| `make stitch` | sixteen scan chains stitched by location |
+| `make cts` | clock trees, setup repair, hold repair in both modes |
+| `make groute` | global route and repair |
+| `make route` | detailed route |
+| `make final` | fill and final database |
+| `make gds` | GDS through KLayout |
 | `make span` | read spans from file bits to operand registers |
 | `make check` | floorplan and scan targets |
 
@@ -105,9 +115,13 @@ the content of its inputs changes.
 
 ## Open items
 
-- The design is not routed. Scan stitching, the clock trees, hold repair, routing, GDS and the
-  whole sign-off run come next, so no check of the timing, layout or decks groups has a figure yet.
-- Scan shift timing and the scan shift simulation through every chain wait for the stitched chains.
+- Detailed routing, fill, the GDS and the whole sign-off run have not landed, so no check of the
+  timing, layout or decks groups has a sign-off figure yet. Setup after global route misses by
+  10.1 ps at SS.
+- The SRAM pins lie 12 nm off the M4 tracks because the die height is not a multiple of 2.16 um.
+  The routing stage moves the M4 tracks as a workaround; the floorplan should fix the height
+  instead (record Run 6: detailed routing).
+- The scan shift simulation through every chain has not been written yet.
 - The RTL is not frozen, so the outline is not frozen either.
 - Three drawn mutants survive and are argued to change no port. One (tap loader, record register
   loaded every cycle) was shown equal to the design by a k-induction proof made outside the
