@@ -38,7 +38,8 @@ multiple of 2.16 um (four row pairs) puts the flush SRAMs on the platform's
 tracks, and then the M4 tracks and ports can stay as they are.
 
 With the new tracks the warning is gone and the router passed the point of
-the first failure.
+the first failure. The router converged as below, at 8 threads and a peak of
+23.9 GB.
 
 .. table:: Violations by iteration
 
@@ -47,4 +48,12 @@ the first failure.
    =========  ==========  ============
    0          23,980      17.6
    1          4,656       26.0
+   2          3,539       30.5
+   3          202         15.8
+   4          9           5.0
+   5          5           3.7
    =========  ==========  ============
+
+This record was written during iteration 6, at 5 violations. The fill, the
+routed timing, the GDS and the final router count come from the stages
+after it and are not in this record.
