@@ -33,7 +33,9 @@ module combining_lane (
     localparam int NEGATIVE = 16;
 
     logic [10:0]                phase;
-    logic [31:0]                weight [8];
+    // Packed, so that synthesis keeps the shift register as named flops
+    // instead of mapping it to a memory and renumbering its bits.
+    logic [7:0][31:0]           weight;
     logic [4:0]                 shift_amount;
     logic                       last_held;
 
