@@ -154,6 +154,11 @@ class Case:
         if model:
             self.model.send_taps(words)
 
+    def resend_taps(self, start, count, gap=0):
+        """Records already in the tap file, offered again."""
+        self.op(OP_TAPS, start, count, gap)
+        self.model.send_taps(self.taps[start:start + count])
+
     def wait_taps(self):
         self.op(OP_WAIT_TAPS)
 
@@ -592,6 +597,7 @@ def framing():
     case.status()
     case.state()
     case.clear_status()
+    slot_starts = [len(case.taps), len(case.taps) + lm.SLOT_RECORDS]
     case.send_taps(words)
     case.send_taps(slot_words(case.random_slot()))
     case.wait_taps()
@@ -655,6 +661,40 @@ def framing():
     run(1, 30, read_at=12)
     case.wait_done()
     case.clear_status()
+    case.status()
+    assert case.model.flags == 0
+    case.state()
+
+    # A start numbered 12 sends the loader to symbol 13. A start numbered 14
+    # that lands during that load is cleaned up after it, when the loader has
+    # already moved to the other slot, so both slots are released and the
+    # loader returns to symbol 0 of the first. The second start is swept one
+    # cycle at a time over the load and past its end.
+    for gap in range(11, 41):
+        for start in slot_starts[:2 - sum(case.model.slot_full)]:
+            case.resend_taps(start, lm.SLOT_RECORDS)
+        case.wait_taps()
+        case.poll_prepared()
+        case.wait(SETTLE)
+        case.play()
+        case.beat(1 | 12 << 1, 0, gap=0)
+        case.beat(1 | 14 << 1, 0, gap=gap)
+        case.wait_done()
+        assert case.model.slot_full == [False, False]
+
+        # SYMBOL has no meaning with nothing prepared
+        case.state(0x1F0F)
+        case.status()
+        case.clear_status()
+
+    # both slots again, and a symbol from the loader's new position
+    for start in slot_starts:
+        case.resend_taps(start, lm.SLOT_RECORDS)
+    case.wait_taps()
+    case.poll_prepared()
+    case.play()
+    run(0, 30)
+    case.wait_done()
     case.status()
     assert case.model.flags == 0
     case.state()

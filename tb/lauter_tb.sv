@@ -276,6 +276,7 @@ module lauter_tb;
     longint subcarrier_total = 0;
     longint subcarrier_count = 0;
     longint first_starts     [$];
+    realtime first_start_ns  [$];
 
     always @(posedge clk) begin : sample_source
         bit          accepted;
@@ -310,8 +311,10 @@ module lauter_tb;
                         subcarrier_count++;
                     end
                 end
-                if (control[16])
+                if (control[16]) begin
                     first_starts.push_back(cycle);
+                    first_start_ns.push_back($realtime);
+                end
                 accepted_beats++;
                 expect_index.push_back(play_index);
                 last_accept    = cycle;
@@ -1001,8 +1004,11 @@ module lauter_tb;
                 OP_FIGURES: begin
                     if (subcarrier_count > 0)
                         $display("FIGURE subcarrier_cycles %0.3f", real'(subcarrier_total) / real'(subcarrier_count));
-                    if (first_starts.size() >= 2)
+                    if (first_starts.size() >= 2) begin
                         $display("FIGURE symbol_cycles %0d", first_starts[1] - first_starts[0]);
+                        $display("FIGURE sustained_start_ns %0.1f", first_start_ns[0]);
+                        $display("FIGURE sustained_end_ns %0.1f", first_start_ns[1]);
+                    end
                     $display("FIGURE latency_cycles %0d", latency_seen);
                     $display("FIGURE cycles %0d", cycle);
                 end
