@@ -68,7 +68,8 @@ outside the block, with its rising edges on rising edges of clk. Paths between t
 synchronous and are timed, with no synchronizer. The divider and the chip's trees leave an offset
 between the two pins, so the block is closed with axil_clk arriving at its pin from 0 to 60 ps after
 clk. The chip must keep that window. The axil_clk tree is built to the insertion delay of the clk
-tree, so that the registers see the relation that the pins have.
+tree, so that the registers see the relation that the pins have. The mean insertion delays of the
+two trees at their registers must lie within 30 ps of each other at SS and at FF.
 
 2.2 Resets
 ==========
