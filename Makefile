@@ -35,7 +35,7 @@ TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: all synth scan floorplan pdn place stitch cts groute route final gds report check span early cases model unit test ci clean FORCE
+.PHONY: all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff clean FORCE
 
 all: report
 
@@ -78,7 +78,10 @@ $(BUILD)/stamps/groute.md5: $(BUILD)/4_4_shift_hold.odb FORCE
 $(BUILD)/stamps/route.md5: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stamp,$< $(TCL)/open.tcl $(TCL)/detail_route.tcl)
 
-$(BUILD)/stamps/final.md5: $(BUILD)/5_2_detail_route.odb FORCE
+$(BUILD)/stamps/eco.md5: $(BUILD)/5_2_detail_route.odb FORCE
+	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/eco.tcl)
+
+$(BUILD)/stamps/final.md5: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/chains.tcl $(TCL)/fill.tcl $(TCL)/shift_report.tcl)
 
 $(BUILD)/stamps/gds.md5: $(BUILD)/final.odb FORCE
@@ -175,11 +178,16 @@ route: $(BUILD)/5_2_detail_route.odb
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/route.md5
 	$(STAGE) $(TCL)/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_detail_route.log
 
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.md5
+	$(STAGE) $(TCL)/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+
 final: $(BUILD)/final.odb
 
 $(BUILD)/final.odb: $(BUILD)/stamps/final.md5
-	$(STAGE) $(TCL)/fill.tcl         2>&1 | tee $(BUILD)/5_3_fill.log
-	$(STAGE) $(TCL)/shift_report.tcl 2>&1 | tee $(BUILD)/5_4_shift_report.log
+	$(STAGE) $(TCL)/fill.tcl         2>&1 | tee $(BUILD)/5_4_fill.log
+	$(STAGE) $(TCL)/shift_report.tcl 2>&1 | tee $(BUILD)/5_5_shift_report.log
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -270,6 +278,14 @@ early: $(BUILD)/3_4_detail_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/3_4_detail_place.odb -j $(THREADS)
 
 ci: test place early check span vt_share fourstate_netlist
+
+# Everything from a clean checkout, the own checks on the final layout and
+# the whole sign-off. Sign-off runs even where an own check fails.
+signoff: $(BUILD)/final.gds
+	status=0; \
+	$(MAKE) -k final_checks || status=1; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -7,7 +7,7 @@ source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/chains.tcl
 
-open_stage 5_2_detail_route.odb {SS FF}
+open_stage 5_3_eco.odb {SS FF}
 set out $build/report
 file mkdir $out
 
@@ -29,6 +29,7 @@ write_scan_chains [trace_scan_chains]
 
 save_stage final.odb
 write_def $build/final.def
+write_verilog $build/final.v
 
 # ----------------------------------------------------------------------------
 # Routed timing
