@@ -35,7 +35,7 @@ TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff clean FORCE
+.PHONY: all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views clean FORCE
 
 all: report
 
@@ -219,6 +219,18 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds.md5
 	    -rd tech_file=$(BUILD)/klayout.lyt \
 	    -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Timing models at SS, TT and FF, abstract, netlist, parasitics, GDS and SDC
+views: $(BUILD)/views/lauter_ss.lib
+
+$(BUILD)/views/lauter_ss.lib: $(BUILD)/final.gds
+	VIEW_CORNER=FF $(STAGE) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_ff.log
+	VIEW_CORNER=TT $(STAGE) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_tt.log
+	VIEW_CORNER=SS $(STAGE) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_ss.log
 
 # ----------------------------------------------------------------------------
 # Reports and checks

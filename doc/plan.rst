@@ -452,12 +452,14 @@ west to east: the sample relay at the west edge, the combining lane with its wei
 recursion lane with its tap file, then the output relay at the east edge. The sample input register
 lies on the west edge between the two slices.
 
-The outline follows from the synthesized netlist with scan flops swapped in. At LANES = 2 it holds
-8,284.2 um2 of cells and 3,511.2 um2 of SRAMs, so 52% utilization asks for a core of 22,683 um2.
-With a 2.16 um margin on every side and the die height rounded up to whole 0.54 um rows, the die is
-190.35 by 126.90 um (3:2) and the core 186.03 by 122.58 um, which the cells and SRAMs fill to 51.7%.
-The five SRAMs take 83.6 um of the core width and 42.0 um of its height. Below them, after a 2 um
-gap, 78.58 um of core height remain for the two slices, 39.29 um each.
+The outline follows from the synthesized netlist with scan flops swapped in. At RTL freeze
+(LANES = 2) it holds 8,249.0 um2 of cells and 3,511.2 um2 of SRAMs, so 52% utilization asks for a
+core of 22,616 um2. The margin is 2.16 um on every side. The die height is rounded up to a multiple
+of 2.16 um (eight rows), which puts the M4 pins of the SRAMs, flush with the core's north edge, on
+the M4 routing tracks. The die is then 191.16 by 127.44 um (3:2, 24,361.4 um2) and the core 186.84
+by 123.12 um, which the cells and SRAMs fill to 51.1%. The five SRAMs take 83.6 um of the core width
+and 42.0 um of its height. Below them, after a 2 um gap, 79.12 um of core height remain for the two
+slices, 39.56 um each.
 
 Each tap file and each weight file lies in a placement region together with its lane's operand
 registers. Every read path from a file bit to the operand register that it feeds must span 35 um or

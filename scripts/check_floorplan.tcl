@@ -73,6 +73,20 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     if {[string match u_tap_store/* $name]} { lappend tap_store $inst }
 }
 
+# Every SRAM signal pin must sit on an M4 track, or the router finds no
+# access to it.
+set m4_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_pitch
+set off_track 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch != 0} { incr off_track }
+    }
+}
+expect {$off_track == 0} "$off_track SRAM pins lie off the M4 tracks"
+
 # Pairs (0, 1) and (2, 3) face each other across a 12 um channel: the
 # west one mirrored, so both pin edges border the channel.
 foreach {west east} $tap_store {

@@ -17,9 +17,9 @@ if {![grt::have_routes]} {
 # M4 tracks on the SRAM pins
 # ----------------------------------------------------------------------------
 
-# The SRAMs stand flush with the core's north edge, which puts their M4 pins
-# 12 nm off the platform's M4 tracks, and the router then finds no path to
-# some of them (DRT-0255). The M4 tracks move onto the pins, and so do the
+# SRAM pins off the platform's M4 tracks leave the router without a path to
+# some of them (DRT-0255). The floorplan's die height puts them on the
+# tracks. Should they be off, the M4 tracks move onto the pins, and so do the
 # M4 ports on the west and east edges. Nothing else has shapes on M4.
 set block  [ord::get_db_block]
 set m4     [[ord::get_db_tech] findLayer M4]
@@ -40,8 +40,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
-odb::dbTrackGrid_destroy [$block findTrackGrid $m4]
-make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [expr {($offset + $pitch) / 1000.0}] -y_pitch [expr {$pitch / 1000.0}]
+set grid [$block findTrackGrid $m4]
+set track_offset [expr {[lindex [$grid getGridPatternY 0] 0] % $pitch}]
+if {$track_offset != $offset} {
+    odb::dbTrackGrid_destroy $grid
+    make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [expr {($offset + $pitch) / 1000.0}] -y_pitch [expr {$pitch / 1000.0}]
+}
 
 set moved 0
 foreach bterm [$block getBTerms] {

@@ -31,13 +31,14 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-# The die is 3:2, wide east to west. Its height steps by 0.54 um, two rows,
-# so that the width (1.5 times) stays on the 0.054 um site grid. The margin
-# is eight rows and forty sites.
+# The die is 3:2, wide east to west. Its height steps by 2.16 um, eight rows
+# and 45 M4 pitches, so that the width (1.5 times) stays on the 0.054 um site
+# grid and the SRAMs, flush with the core's north edge, have their M4 pins on
+# the platform's M4 tracks. The margin is eight rows and forty sites.
 set utilization 0.52
 set margin      2.16
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set step        0.54
+set step        2.16
 
 # (1.5 h - 2 m) (h - 2 m) = core area, solved for the die height h
 set discriminant [expr {25 * $margin * $margin - 6 * (4 * $margin * $margin - $core_area)}]
