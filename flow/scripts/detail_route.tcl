@@ -73,9 +73,14 @@ puts "M4 track offset [expr {($offset + $pitch) / 1000.0}] um, M4 ports moved: $
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The first routing of this block fell from 23,980 markers to 5 in six
+# iterations and then stayed at 5 on gated clock roots and two short wires,
+# at about 4 minutes an iteration. The router stops after iteration 12, and
+# the ECO stage reroutes the nets that still have markers.
 detailed_route \
     -output_drc            $out/route_drc.rpt \
     -drc_report_iter_step  5 \
+    -droute_end_iter       12 \
     -verbose               1
 
 if {[check_antennas -report_file $out/route_antenna.rpt]} {
