@@ -51,6 +51,10 @@ proc snapshot {} {
     return $state
 }
 
+# Scan flops may be resized from here on. Synthesis and placement keep them
+# out only so that no plain flop is mapped to one.
+unset_dont_use [get_lib_cells */SDFH*]
+
 set before [snapshot]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
@@ -62,6 +66,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+repair_design -max_utilization 70
 repair_timing -setup -setup_margin $setup_margin -max_passes 10000 -max_utilization 70
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 
@@ -95,6 +100,22 @@ dict for {name entry} $before {
     }
 }
 
+# Nets that kept router markers are routed again as well.
+set marked 0
+set report [open $out/route_drc.rpt]
+while {[gets $report line] >= 0} {
+    if {![string match "*srcs:*" $line]} continue
+    foreach token [regexp -all -inline {net:\S+} $line] {
+        set name [string range $token 4 end]
+        if {[$block findNet $name] eq "NULL"} { set name [string map {\\/ /} $name] }
+        if {[$block findNet $name] eq "NULL"} { error "router marker on unknown net $token" }
+        dict set changed $name 1
+        incr marked
+    }
+}
+close $report
+puts "router markers name $marked nets"
+
 set destroyed 0
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
@@ -119,6 +140,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
     -output_drc            $out/eco_drc.rpt \
     -drc_report_iter_step  5 \
+    -droute_end_iter       12 \
     -verbose               1
 
 if {[check_antennas -report_file $out/eco_antenna.rpt]} {
