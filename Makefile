@@ -35,7 +35,7 @@ TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views clean FORCE
+.PHONY: all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views routed_picture clean FORCE
 
 all: report
 
@@ -197,6 +197,7 @@ $(BUILD)/final.odb: $(BUILD)/stamps/final.md5
 # loses every via, with a warning only, when they are not there. The
 # fakeram_256x64 abstract has no layout, so its cell stays empty.
 ASAP7       := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ASAP7)/lef/fakeram_256x64.lef
@@ -219,6 +220,11 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds.md5
 	    -rd tech_file=$(BUILD)/klayout.lyt \
 	    -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_gds.log
+
+routed_picture: $(BUILD)/report/routed_layout.png
+
+$(BUILD)/report/routed_layout.png: $(BUILD)/final.gds
+	$(KLAYOUT_PYTHON) $(TCL)/routed_picture.py $< $(ASAP7)/KLayout/asap7.lyp $@
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -293,7 +299,7 @@ ci: test place early check span vt_share fourstate_netlist
 
 # Everything from a clean checkout, the own checks on the final layout and
 # the whole sign-off. Sign-off runs even where an own check fails.
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(BUILD)/report/routed_layout.png
 	status=0; \
 	$(MAKE) -k final_checks || status=1; \
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \

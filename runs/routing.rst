@@ -54,6 +54,24 @@ the first failure. The router converged as below, at 8 threads and a peak of
    5          5           3.7
    =========  ==========  ============
 
-This record was written during iteration 6, at 5 violations. The fill, the
-routed timing, the GDS and the final router count come from the stages
-after it and are not in this record.
+Second attempt
+--------------
+
+The same database was routed again with the same command and 8 threads. It
+repeated the first attempt exactly, 23,980 markers after iteration 0, 4,656
+after iteration 1, 3,539 after iteration 2, 9 after iteration 4 and 5 after
+iteration 5. The five markers did not move:
+
+.. code-block:: text
+
+   violation type: Short             M3  g_lane[0] multiplier net _1081_ against net2756
+   violation type: Short             M2  g_lane[0] net2772 against multiplier net _1150_
+   violation type: Short             M5  clknet_0 of two gated tap file clocks
+   violation type: Metal Spacing     M6  clknet_0 of a gated tap file clock
+   violation type: Lef58CutSpacingTable  V5  the same clock net
+
+At about 4 minutes an iteration and 64 iterations allowed, the router would
+have run for hours more on them. The run was stopped in iteration 6, so it
+left no routed database. Two changes followed: the router stops after
+iteration 12, and the ECO stage reroutes every net that still has a marker.
+The routing of the frozen RTL is in the record Run 7: release run.
