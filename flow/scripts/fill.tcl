@@ -15,7 +15,10 @@ file mkdir $out
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer matches the threshold implant of each gap's neighbours,
+# so every flavour needs its own fillers.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

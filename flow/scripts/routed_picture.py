@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # routed_picture.py
-# Picture of the streamed layout without the top power mesh
+# Picture of the signal routing of the streamed layout
 # ----------------------------------------------------------------------------
 
 import sys
@@ -14,13 +14,13 @@ view.load_layout(gds, True)
 view.load_layer_props(layer_properties)
 view.max_hier()
 
-# M8 and M9 carry only the power mesh and would hide everything below
-hidden = {(80, 0), (85, 0), (90, 0), (80, 251), (90, 251)}
+# Signal metals M2 to M7 and the outline only. M8 and M9 carry only the
+# power mesh, and the cell layers would hide the routing at this scale.
+shown = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0), (235, 0)}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
-    if (node.source_layer, node.source_datatype) in hidden:
-        node.visible = False
+    node.visible = (node.source_layer, node.source_datatype) in shown
     layer.next()
 
 view.zoom_fit()
