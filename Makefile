@@ -234,9 +234,9 @@ $(BUILD)/report/routed_layout.png: $(BUILD)/final.gds
 views: $(BUILD)/views/lauter_ss.lib
 
 $(BUILD)/views/lauter_ss.lib: $(BUILD)/final.gds
-	VIEW_CORNER=FF $(STAGE) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_ff.log
-	VIEW_CORNER=TT $(STAGE) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_tt.log
-	VIEW_CORNER=SS $(STAGE) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_ss.log
+	cd $(BUILD) && VIEW_CORNER=FF $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_ff.log
+	cd $(BUILD) && VIEW_CORNER=TT $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_tt.log
+	cd $(BUILD) && VIEW_CORNER=SS $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_ss.log
 
 # ----------------------------------------------------------------------------
 # Reports and checks

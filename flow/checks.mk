@@ -46,15 +46,15 @@ fourstate_final: $(BUILD)/final.odb
 	FLOW_HOME=$(FLOW_HOME) $(PROJECT)/scripts/four_state_sim $(BUILD)/final.v
 
 span_final: $(BUILD)/final.odb
-	SPAN_DB=final.odb $(STAGE) $(PROJECT)/scripts/span_report.tcl
+	cd $(BUILD) && SPAN_DB=final.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT)/scripts/span_report.tcl
 
 vt_final: $(BUILD)/final.odb
 	ODB=$(BUILD)/final.odb $(OPENROAD) -exit -no_init -threads 4 $(PROJECT)/scripts/vt_share.tcl
 
 outline_final: $(BUILD)/final.odb
-	CHECK_DB=final.odb $(STAGE) $(PROJECT)/scripts/check_floorplan.tcl
+	cd $(BUILD) && CHECK_DB=final.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT)/scripts/check_floorplan.tcl
 
 # One corner a session
 clock_insertion: $(BUILD)/final.odb
-	CLOCK_CORNER=SS $(STAGE) $(PROJECT)/scripts/clock_insertion.tcl
-	CLOCK_CORNER=FF $(STAGE) $(PROJECT)/scripts/clock_insertion.tcl
+	cd $(BUILD) && CLOCK_CORNER=SS $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT)/scripts/clock_insertion.tcl
+	cd $(BUILD) && CLOCK_CORNER=FF $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT)/scripts/clock_insertion.tcl

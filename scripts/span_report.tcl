@@ -24,6 +24,10 @@ proc centre {inst} {
 # ----------------------------------------------------------------------------
 
 set pairs [dict merge [unit_pairs u_tap_file u_recursion_lane] [unit_pairs u_weight_file u_combining_lane]]
+
+# Clock buffers of the tree carry a unit's name with an escaped slash
+# (clkbuf_..._u_tap_file\/store...), which is no level of the hierarchy.
+set pairs [dict filter $pairs script {prefix lane} {expr {[string index $prefix end] ne "\\"}}]
 if {![dict size $pairs]} {
     error "no tap file or weight file found"
 }
