@@ -79,7 +79,7 @@ $(BUILD)/stamps/route.md5: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stamp,$< $(TCL)/open.tcl $(TCL)/detail_route.tcl)
 
 $(BUILD)/stamps/eco.md5: $(BUILD)/5_2_detail_route.odb FORCE
-	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/eco.tcl)
+	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/extract.tcl $(TCL)/eco.tcl)
 
 $(BUILD)/stamps/final.md5: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/chains.tcl $(TCL)/fill.tcl $(TCL)/shift_report.tcl)
@@ -181,6 +181,8 @@ $(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/route.md5
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.md5
+	cd $(BUILD) && EXTRACT_DB=5_2_detail_route.odb EXTRACT_SPEF=5_2_detail_route.spef \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/extract.tcl 2>&1 | tee $(BUILD)/5_3_extract.log
 	$(STAGE) $(TCL)/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
 
 final: $(BUILD)/final.odb

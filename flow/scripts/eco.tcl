@@ -17,17 +17,13 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # Routed parasitics
 # ----------------------------------------------------------------------------
 
-proc read_routed_parasitics {spef} {
-    global platform build
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$spef
-    read_spef -corner ss $build/$spef
-    read_spef -corner ff $build/$spef
-}
-
+# The parasitics come from extract.tcl, run before this stage, because
+# extraction drops the router's patches from the database that is saved
+# here. Threshold swaps change no wire, so they stay valid.
 set ::clock_tree_built 1
 read_constraints
-read_routed_parasitics 5_2_detail_route.spef
+read_spef -corner ss $build/5_2_detail_route.spef
+read_spef -corner ff $build/5_2_detail_route.spef
 report_insertion_delays {ss ff}
 report_slack "routed"
 
@@ -87,6 +83,5 @@ puts "eco threshold swaps: $swapped"
 
 save_stage 5_3_eco.odb
 
-read_routed_parasitics 5_3_eco.spef
 report_insertion_delays {ss ff}
 report_slack "after eco"
