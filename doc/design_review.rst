@@ -70,7 +70,7 @@ S1 to S6 from the second.
      - The offset between the clk and axil_clk pins had no budget.
      - serious
      - Closed with axil_clk 0 to 60 ps after clk, the axil_clk tree built to the clk insertion delay, and the window stated for the chip.
-     - timing of both modes at both window ends (not yet run on a routed layout)
+     - sign-off timing of both modes at SS, TT and FF with the window as early and late source latency, and the clock insertion check (release run)
    * - R11
      - The size table did not add up.
      - minor

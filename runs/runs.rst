@@ -19,6 +19,12 @@ S3     LVT RVT SLVT    synth    not run   not run     not run   none      none  
 5      LVT RVT         cts      +13.4     0           -0.9      none      none       8,802       not run
 5      LVT RVT         groute   -42.9     -342.7      -6.7      0         not run    8,823       not run
 6      LVT RVT         groute   -10.1     -25.4       +1.1      0         not run    8,823       not run
+6      LVT RVT         routed   stopped   stopped     stopped   0         5          not run     not run
+7      LVT RVT         placed   +13.5     0           not run   none      none       not run     6.43
+7      LVT RVT         cts      +2.8      0           +2.7      none      none       not run     not run
+7      LVT RVT         groute   -55.3     -1,263.3    -10.4     0         not run    not run     not run
+7      LVT RVT         routed   -41.2     -750.2      -14.5     0         0          not run     not run
+7      LVT RVT         eco      +8.6      0           -14.5     0         0          8,787       6.43
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -27,4 +33,7 @@ and was reverted. Runs 1 and 2 are described in the record Placement runs:
 threshold voltage mix, and run 4 in Placement run 4: scan enable and read
 spans. Runs 5 and 6 are described in the record Runs 5 and 6: scan chains,
 clock trees and global route, and the routing of run 6 in Run 6: detailed
-routing.
+routing, which was stopped with 5 markers left. Run 7 is the release run of
+the frozen RTL, with the whole sign-off (record Run 7: release run). Its
+routed and eco rows are timed on extracted parasitics, and its area is the
+sign-off's cell area without fill and taps.

@@ -7,42 +7,56 @@ four antenna ports in two combining lanes, giving the partial sums of four layer
 is accepted and one sum beat produced every 12 cycles. The block holds about 57,000 cells and five
 256x64 SRAMs (four for tap records, one for the rotation table).
 
-![Placed layout](runs/placed_layout.png)
+![Routed layout, signal metals M2 to M7](runs/routed_layout.png)
 
-The design is **not signed off**. It is placed, its scan chains are stitched, both clock trees are
-built and it is routed globally. Detailed routing, the GDS and a whole sign-off run have not yet
-landed. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review findings in
+The design is **not signed off**. The release run of the frozen RTL (run 7, `make signoff THREADS=8`)
+is routed, filled and streamed, and the whole sign-off has reported on it in both modes. The checks
+that still fail are listed in [signoff/pending](signoff/pending) with their figures, and under Open
+items below. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets
 
-The table gives each target of the specification against its latest measured figure and the run
-that gave it. Timing is at SS (setup) and FF (hold) with 5% OCV and the specification's
-uncertainty. Placed figures have ideal clocks; global route figures have the built trees and are
-timed on the global routes, not on extracted parasitics.
+The table gives each target of the specification against its measured figure and the run that
+gave it. Sign-off times both modes at SS, TT and FF with extracted parasitics, 5% OCV and the
+specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.8 ps) | -10.1 ps WNS, -25.4 ps TNS after global route (+57.0 ps placed) | run 6 (placement run 4) |
-| Hold at FF | 8 ps uncertainty | +1.1 ps after global route | run 6 |
-| AXI4-Lite clock | 562.5 MHz, synchronous | +405 ps worst axil_clk path, placed | placement run 4 |
-| Scan shift | 100 MHz | +6,475 ps setup, +5.0 ps hold after the tree | run 5 |
-| Sample input, west | 578 ps in, 578 ps TREADY out | in the SDC; within the +57.0 ps WNS | placement run 4 |
-| Partial-sum output, east | 356 ps out | in the SDC; within the +57.0 ps WNS | placement run 4 |
-| Tap stream and AXI4-Lite, north | 400 ps and 889 ps | in the SDC; within the WNS | placement run 4 |
-| SLVT share | at most 32% of cells | 0.0% | placement run 4 |
-| Outline | 3:2, 52% at RTL freeze | 190.35 x 126.90 um, 51.7% at the floorplan (not frozen) | placement run 4 |
-| Signal layers | M1 to M7 | global routes on M2 to M7, no overflow | run 6 |
-| Static IR drop | 2% per rail | not run | none |
+| Core clock, setup at SS | 1.125 GHz (888.8 ps) | +8.6 ps WNS at SS after the ECO (-41.2 ps routed); +97.6 ps at TT, +138.8 ps at FF | run 7, sign-off |
+| Hold, both modes | 0 ps at every corner | **missed**: -16.6 ps at FF, -12.7 ps at SS (scan_in[5] to an SI pin), 10 endpoints at FF | run 7, sign-off |
+| AXI4-Lite clock | 562.5 MHz, synchronous | within the setup figure above | run 7, sign-off |
+| Scan shift | 100 MHz | setup met, hold as above | run 7, sign-off |
+| Port budgets | plan, section 10 | in the SDC; setup met; port register skew 36.0 ps (limit 44.4) | run 7, sign-off |
+| Slew, capacitance, fanout | Liberty | **missed**: 67 pins over the 320 ps slew limit at SS (worst 404.5 ps), 78 at FF; 5 input ports without a buffer; capacitance and fanout met | run 7, sign-off |
+| SLVT share | at most 32% of cells | 1.00% of 63,661 cells | run 7, `make vt_final` |
+| Outline | 3:2, 52% at RTL freeze | 191.16 x 127.44 um (24,361.4 um2), 51.1% at the floorplan | run 7 |
+| Signal layers | M1 to M7 | routed on M2 to M7, M8 and M9 power only | run 7, sign-off |
+| Static IR drop | 2% per rail | 1.26% (8.81 mV) on VSS, 1.18% on VDD, fed over the M9 pins | run 7, sign-off |
+| Power | none | 66.2 mW at TT over one sustained symbol (30.8 mW of it the SRAMs, 7.0 mW clock, 0.70 mW leakage) | run 7, sign-off |
+| Routing, DRC, LVS | no marker | pass: 0 router markers, 0 DRC markers beyond the stock classes (52 of 260 windows), LVS traced clean | run 7, sign-off |
 | Recursion loop | at most 12 cycles | 5 cycles for every entry | `make latency` |
 | Sample-to-output latency | constant, at most 24 cycles | 16, constant | bench workload run |
 | Subcarrier rate | 12 cycles | 12.000 | bench workload run |
 | Symbol time | 40,178 cycles | 39,380 | bench workload run |
-| Read span, file bit to operand | at most 35 um | 4.48 um, placed | placement run 4 |
-| Size | about 50,000 cells | 60,019 synthesized, 56,955 placed | first synthesis, placement run 4 |
-| Coverage and mutants | sign-off bars | pass | `make test` |
-| Clock insertion delay | axil_clk tree at the clk tree's | clk 306.5 ps, axil_clk 294.7 ps at SS | run 6 |
+| Read span, file bit to operand | at most 35 um | 6.43 um on the final layout | run 7, `make span_final` |
+| Size | about 50,000 cells | 59,538 synthesized, 63,661 placed on the final layout | run 7 |
+| Coverage | 90% of lines and branches | 99.05% of lines, 98.31% of branches | run 7, sign-off |
+| Mutants | sign-off bars | 30 of 30, control 18 of 20 caught | run 7, sign-off |
+| Clock insertion delay | trees within 30 ps | clk 283.1 ps, axil_clk 284.9 ps at SS; 165.2 and 163.6 ps at FF | run 7, `make clock_insertion` |
+| Scan chains | sixteen, shifting | 7,409 flops in 16 chains, 0 mismatches | run 7, `make scan_shift` |
+
+## RTL freeze
+
+The RTL is frozen at commit c6e9c72 (Combining lane: pack the weight shift register). From there on
+an RTL change needs a reason from a report, a review or a failing test. At the freeze the
+synthesized netlist holds 59,543 cells, five of them SRAMs, in 11,148.7 um2, of which the SRAMs take
+3,439.9 um2 in synthesis. With scan flops swapped in the cells take 8,249.0 um2 and the SRAM
+outlines 3,511.2 um2. At 52% utilization and a 2.16 um margin, with the die height rounded up to a
+multiple of 2.16 um, the 3:2 outline is 191.16 by 127.44 um (24,361.4 um2), and the core
+186.84 by 123.12 um is 51.1% full (record Run 7: release run).
 
 ## Tests
 
@@ -125,16 +139,23 @@ the content of its inputs changes.
 
 ## Open items
 
-- Detailed routing, fill, the GDS and the whole sign-off run have not landed, so no check of the
-  timing, layout or decks groups has a sign-off figure yet. Setup after global route misses by
-  10.1 ps at SS.
-- The SRAM pins lie 12 nm off the M4 tracks because the die height is not a multiple of 2.16 um.
-  The routing stage moves the M4 tracks as a workaround; the floorplan should fix the height
-  instead (record Run 6: detailed routing).
-- The scan shift simulation through every chain has not been written yet.
-- The RTL is not frozen, so the outline is not frozen either.
-- Three drawn mutants survive and are argued to change no port. One (tap loader, record register
-  loaded every cycle) was shown equal to the design by a k-induction proof made outside the
-  repository. The other two (tap loader, an extra bit in the first record select; register file,
-  table part register loaded on every edge) rest on reasoning only.
-- SRAM timing rests on a typical-only view, so every SRAM figure is an estimate.
+- Not signed off. The whole sign-off of run 7 passes every check except hold and electrical, which
+  are listed in signoff/pending with their figures. Both need cells added after routing, and the
+  ECO stage cannot yet route new cells: its incremental detailed route of 460 hold buffers rose
+  past 745,000 markers in the first iteration and was stopped (record Run 7: release run). The ECO
+  stage therefore only swaps threshold flavours, which keep every wire.
+- Timing repair removed the input buffers of five ports (s_axis_smp_tdata[10], [43], [46],
+  s_axis_smp_tvalid, s_axis_tap_tvalid). The repairs should keep port buffers.
+- The clk tree's register arrivals spread over about 64 ps at SS, so the worst setup path had
+  70 ps of skew against it at global route. A trial with tighter leaf clusters did not narrow the
+  spread.
+- The five SRAMs are fakeram_256x64 abstracts with a typical-only timing view and an empty layout,
+  so every SRAM timing, power and IR figure is an estimate, and the chip must supply real SRAMs.
+- Two drawn mutants survive and are argued to change no port: register file, table part register
+  loaded on every edge; tap loader, an extra bit in the first record select. Both rest on reasoning
+  only.
+- The read span report finds 2,672 read paths on the final layout and 3,112 on the placed one, and
+  the difference has not been traced.
+- Run 7 was made with `make gds` and then the sign-off and `make final_checks` side by side, which
+  is what `make signoff` runs one after the other. The hand-off views (`make views`) were not built
+  in run 7.
