@@ -204,3 +204,8 @@ buffers at scan_in[5] and a few SI and SRAM data pins, buffers on 67 slow
 nets, and input buffers on five ports that timing repair removed. The next
 step is an ECO route that works on this database, or repair at global route
 with margins that hold after routing.
+
+With those two rows in signoff/pending, the same whole run repeated on the
+same layout ends with ``SIGNOFF OPEN lauter (not signed off): 26 passed;
+open: slack, electrical``. Its figures are in runs/signoff.csv, written by
+``--record``.

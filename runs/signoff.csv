@@ -1,0 +1,20 @@
+name,figure,value
+lauter,bench_cycles,89515
+lauter,bench_latency_cycles,16
+lauter,bench_subcarrier_cycles,12
+lauter,bench_sustained_end_ns,35953.8
+lauter,bench_sustained_start_ns,984.3
+lauter,bench_symbol_cycles,39380
+lauter,cell_area_um2,8787.05
+lauter,core_area_um2,23003.7
+lauter,die_area_um2,24361.4
+lauter,excepted_endpoints,4
+lauter,exceptions,4
+lauter,hold_slack_ns,-0.0166
+lauter,max_delays_ns,0.8888
+lauter,period_ns,0.8888
+lauter,power_mw,66.2385
+lauter,setup_slack_ns,0.008555
+lauter,synth_cells,59538
+lauter,timed_endpoints,30968
+lauter,wire_length_um,376672

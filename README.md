@@ -11,7 +11,7 @@ is accepted and one sum beat produced every 12 cycles. The block holds about 57,
 
 The design is **not signed off**. The release run of the frozen RTL (run 7, `make signoff THREADS=8`)
 is routed, filled and streamed, and the whole sign-off has reported on it in both modes. The checks
-that still fail are listed in [signoff/pending](signoff/pending) with their figures, and under Open
+that still fail are listed in [signoff/pending](signoff/pending) with their figures (verdict SIGNOFF OPEN), and under Open
 items below. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review findings in
@@ -157,5 +157,5 @@ the content of its inputs changes.
 - The read span report finds 2,672 read paths on the final layout and 3,112 on the placed one, and
   the difference has not been traced.
 - Run 7 was made with `make gds` and then the sign-off and `make final_checks` side by side, which
-  is what `make signoff` runs one after the other. The hand-off views (`make views`) were not built
-  in run 7.
+  is what `make signoff` runs one after the other. The hand-off views (`make views`) were written
+  from run 7's final layout after the sign-off, and nothing has read them back yet.
