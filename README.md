@@ -4,15 +4,16 @@ Lauter-ULC is the uplink weight expander and combiner of a 32-antenna massive-MI
 built as an ASAP7 hard macro (`lauter`) for 1.125 GHz. It turns sparse delay-domain channel taps
 into per-subcarrier combining weights with two recursion lanes, and applies them to one group of
 four antenna ports in two combining lanes, giving the partial sums of four layers. One subcarrier
-is accepted and one sum beat produced every 12 cycles. The block holds about 57,000 cells and five
+is accepted and one sum beat produced every 12 cycles. The routed block holds 63,661 cells and five
 256x64 SRAMs (four for tap records, one for the rotation table).
 
 ![Routed layout, signal metals M2 to M7](runs/routed_layout.png)
 
-The design is **not signed off**. The release run of the frozen RTL (run 7, `make signoff THREADS=8`)
-is routed, filled and streamed, and the whole sign-off has reported on it in both modes. The checks
-that still fail are listed in [signoff/pending](signoff/pending) with their figures (verdict SIGNOFF OPEN), and under Open
-items below. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+The design is **not signed off**. The release run of the frozen RTL (run 7, built by the Makefile
+from synthesis at 8 threads) is routed, filled and streamed, and the whole sign-off has reported on
+it in both modes. It ends SIGNOFF OPEN: the checks that still fail are listed in
+[signoff/pending](signoff/pending) with their figures, and under Open items below. The
+specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst).
