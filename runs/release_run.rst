@@ -205,6 +205,14 @@ nets, and input buffers on five ports that timing repair removed. The next
 step is an ECO route that works on this database, or repair at global route
 with margins that hold after routing.
 
+One trial after the sign-off, on a copy of the final ECO database, repaired
+hold at a zero margin (9 buffers, 39 nets touched, wires removed from 21)
+and ran one iteration of the incremental detailed route. It visited the
+whole die in 14.5 minutes at 8 threads (peak 24.1 GB) and ended with 832
+markers, against 745,000 and rising for the 460 buffers of the first ECO.
+Small ECOs therefore route, at the cost of a full router pass an iteration;
+whether later iterations clear the markers was not run.
+
 With those two rows in signoff/pending, the same whole run repeated on the
 same layout ends with ``SIGNOFF OPEN lauter (not signed off): 26 passed;
 open: slack, electrical``. Its figures are in runs/signoff.csv, written by

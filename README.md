@@ -144,7 +144,9 @@ the content of its inputs changes.
   are listed in signoff/pending with their figures. Both need cells added after routing, and the
   ECO stage cannot yet route new cells: its incremental detailed route of 460 hold buffers rose
   past 745,000 markers in the first iteration and was stopped (record Run 7: release run). The ECO
-  stage therefore only swaps threshold flavours, which keep every wire.
+  stage therefore only swaps threshold flavours, which keep every wire. A trial with 9 hold buffers
+  ended its first router iteration with 832 markers after 14.5 minutes; the later iterations were
+  not run.
 - Timing repair removed the input buffers of five ports (s_axis_smp_tdata[10], [43], [46],
   s_axis_smp_tvalid, s_axis_tap_tvalid). The repairs should keep port buffers.
 - The clk tree's register arrivals spread over about 64 ps at SS, so the worst setup path had
