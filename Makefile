@@ -297,7 +297,7 @@ test: cases model unit fourstate latency
 early: $(BUILD)/3_4_detail_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/3_4_detail_place.odb -j $(THREADS)
 
-ci: test place early check span vt_share fourstate_netlist
+ci: test place early check span span_damaged vt_share fourstate_netlist
 
 # Everything from a clean checkout, the own checks on the final layout and
 # the whole sign-off. Sign-off runs even where an own check fails.

@@ -5,7 +5,7 @@
 
 ODB ?= $(BUILD)/3_4_detail_place.odb
 
-.PHONY: fourstate fourstate_netlist latency vt_share checks final_checks scan_shift fourstate_final span_final vt_final outline_final clock_insertion
+.PHONY: fourstate fourstate_netlist latency vt_share checks final_checks scan_shift fourstate_final span_final span_damaged vt_final outline_final clock_insertion
 
 checks: fourstate fourstate_netlist latency vt_share
 
@@ -47,6 +47,17 @@ fourstate_final: $(BUILD)/final.odb
 
 span_final: $(BUILD)/final.odb
 	cd $(BUILD) && SPAN_DB=final.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT)/scripts/span_report.tcl
+
+# The span report must fail on a copy of the placed layout with read paths
+# renamed and cut, and on its path count, not on a crash.
+span_damaged: $(BUILD)/3_4_detail_place.odb
+	cd $(BUILD) && DAMAGE_DB=$< $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT)/tests/span/damage_read_paths.tcl
+	cd $(BUILD) && { SPAN_DB=span_damaged.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    $(PROJECT)/scripts/span_report.tcl > span_damaged.log 2>&1 && status=0 || status=$$?; }; \
+	grep "^FAIL\|read paths of" span_damaged.log; \
+	if [ $$status -eq 0 ]; then echo "span report passed a damaged layout"; exit 1; fi; \
+	grep -q "^FAIL .* read paths, fewer than the .* file bits" span_damaged.log
+	@echo "span report failed on the damaged layout, as it must"
 
 vt_final: $(BUILD)/final.odb
 	ODB=$(BUILD)/final.odb $(OPENROAD) -exit -no_init -threads 4 $(PROJECT)/scripts/vt_share.tcl

@@ -141,6 +141,28 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every input that drives logic meets only buffers, and every output is
+# driven by one. The clock ports feed their trees and are judged there.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {clk axil_clk}} continue
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set wanted [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if {$wanted && ![string match BUF* [$master getName]]} {
+            lappend unbuffered "[$bterm getName] ([$master getName])"
+        }
+    }
+}
+puts "ports without a buffer: [llength $unbuffered]"
+expect {![llength $unbuffered]} "[llength $unbuffered] ports meet logic without a buffer: [lrange $unbuffered 0 7]"
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 

@@ -95,3 +95,9 @@ max    = 40178
 [[goal]]
 figure = "bench_latency_cycles"     # sample acceptance to partial-sum output, constant
 max    = 24
+
+# Outline, set at RTL freeze: 3:2, 191.16 x 127.44 um from 52% utilization, never grown
+
+[[goal]]
+figure = "die_area_um2"
+max    = 24361.44

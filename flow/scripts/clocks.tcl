@@ -34,9 +34,10 @@ proc report_insertion_delays {{corners {""}}} {
     }
 }
 
-# Setup at SS and hold at FF, in ps, with a label for the log.
+# Setup at SS, hold at FF and hold at SS, in ps, with a label for the log.
 proc report_slack {label} {
-    puts [format "%-22s setup WNS %7.1f  TNS %9.1f  hold WNS %7.1f  TNS %9.1f" $label \
+    puts [format "%-22s setup WNS %7.1f  TNS %9.1f  hold WNS %7.1f  TNS %9.1f  SS hold %7.1f" $label \
         [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
-        [worst_slack -corner ff -min] [total_negative_slack -corner ff -min]]
+        [worst_slack -corner ff -min] [total_negative_slack -corner ff -min] \
+        [worst_slack -corner ss -min]]
 }

@@ -35,10 +35,15 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------------
 
+# A leaf that drove nine operand registers spread over 20 um took 69 ps
+# against 36 ps at its capture flops, on the worst setup path. Leaf
+# clusters are kept to 15 um across.
 clock_tree_synthesis \
-    -buf_list              {BUFx12_ASAP7_75t_L} \
-    -root_buf              BUFx12_ASAP7_75t_L \
+    -buf_list                     {BUFx12_ASAP7_75t_L} \
+    -root_buf                     BUFx12_ASAP7_75t_L \
     -sink_clustering_enable \
+    -sink_clustering_max_diameter 15 \
+    -sink_clustering_size         16 \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Threshold swaps for setup on the routed database
+# Threshold swaps and routed repair cells on the routed database
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/open.tcl
@@ -12,6 +12,7 @@ file mkdir $out
 set block [ord::get_db_block]
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
 # ----------------------------------------------------------------------------
 # Routed parasitics
@@ -33,10 +34,8 @@ report_slack "routed"
 
 # Only threshold swaps, one step faster (RVT to LVT, LVT to SLVT) on the data
 # cells of every path under the margin. The ASAP7 flavours of a cell share
-# one layout, so the wires stay as routed and only the GDS changes. Repair
-# that adds or moves cells needs routing again, and the incremental detailed
-# route of 460 hold buffers here rose past 745,000 markers in its first
-# iteration. repair_timing limited to threshold swaps crashed.
+# one layout, so the wires stay as routed and only the GDS changes.
+# repair_timing limited to threshold swaps crashed.
 proc faster {master} {
     if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { return ${base}_ASAP7_75t_L }
     if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_SL }
@@ -80,6 +79,87 @@ for {set round 1} {$round <= 6} {incr round} {
     if {!$count} break
 }
 puts "eco threshold swaps: $swapped"
+
+# ----------------------------------------------------------------------------
+# Hold and slew cells
+# ----------------------------------------------------------------------------
+
+set hold_wns   [expr {[worst_slack -min] * 1.0}]
+set slew_count [sta::max_slew_violation_count]
+set cap_count  [sta::max_capacitance_violation_count]
+puts [format "before cells: hold WNS %.1f ps, %d slew and %d capacitance violations" $hold_wns $slew_count $cap_count]
+
+# Cells are added only for a violation, since any new cell costs a detailed
+# route of the whole die. The repair then works to the margin.
+if {$hold_wns < 0 || $slew_count || $cap_count} {
+    # Only the new and resized cells may move. Every other cell is locked
+    # for legalization and set back afterwards.
+    set masters [dict create]
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -start_incremental
+
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+
+    # A resized cell can overlap its neighbours, so it is unlocked too.
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend touched $inst
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend touched $inst
+            if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+
+    # The wires of every net on a new or resized cell are taken off, so that
+    # the router joins its pins afresh. Other nets keep their routes.
+    set rewired [dict create]
+    foreach inst $touched {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set rewired [$net getName] $net
+        }
+    }
+    dict for {name net} $rewired {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco cells: [llength $touched] new or resized, [dict size $rewired] nets rerouted"
+
+    global_route -end_incremental
+    detailed_route \
+        -output_drc            $out/eco_drc.rpt \
+        -drc_report_iter_step  5 \
+        -droute_end_iter       20 \
+        -verbose               1
+
+    set markers 0
+    set drc [open $out/eco_drc.rpt]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type*" $line]} { incr markers }
+    }
+    close $drc
+    puts "eco router markers: $markers"
+    if {$markers} { error "$markers router markers after the eco route" }
+}
 
 save_stage 5_3_eco.odb
 

@@ -21,7 +21,9 @@ file mkdir $out
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-global_route -congestion_iterations 100
+# Long nets on M2 and M3, with twice the resistance of M4 and M5, made the
+# worst setup paths. Critical nets are given the less resistive layers.
+global_route -congestion_iterations 100 -resistance_aware
 
 estimate_parasitics -global_routing
 report_slack "global route"
@@ -30,21 +32,38 @@ report_slack "global route"
 # Repair on the routes
 # ----------------------------------------------------------------------------
 
-# Cells that the repair adds or moves are routed again by a full global
-# route. The incremental mode left the same repair 30 ps worse in setup.
+# Only the nets that the repair touches are routed again. A full second
+# global route in an earlier run took setup from +10.3 to -55.3 ps and hold
+# from +5.0 to -10.4 ps, because it threw away the routes that the repair
+# had been judged on.
+global_route -start_incremental
+
+# Routed nets are longer than placed ones, and the enable and operand nets of
+# the lanes broke the slew limit after routing.
+repair_design -slew_margin 20 -cap_margin 20
+
+# Hold moved by -4.1 ps from here to the extracted routes, and the sign-off
+# read a further -2.1 ps. The margin covers both with room to spare.
 repair_timing -setup -setup_margin 10 -max_passes 10000 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
-detailed_placement
+repair_timing -hold -hold_margin 15 -max_utilization 70
+
+# A full legalization here moved cells by 12,700 um in all, and 24,800 nets
+# were routed again. Only the new and resized cells are placed.
+detailed_placement -incremental
 check_placement -verbose
 
-global_route \
-    -congestion_iterations    100 \
-    -congestion_report_file   $out/congestion.rpt \
+# The incremental route can leave a few gcells of M2 over capacity where
+# repair cells landed among dense pins (9 in one run, with 100 congestion
+# iterations or without). They are reported and left to the detailed router.
+global_route -end_incremental \
+    -allow_congestion \
+    -congestion_report_file $out/congestion.rpt \
     -verbose
 
 estimate_parasitics -global_routing
 report_insertion_delays {ss ff}
 report_slack "global route repaired"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ----------------------------------------------------------------------------
 # Antennas

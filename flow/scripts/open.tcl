@@ -9,7 +9,10 @@ set project     [expr {[info exists ::env(PROJECT)] ? $::env(PROJECT) : [file no
 set build       [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$project/build/flow"}]
 set sdc_file    $project/constraints/lauter_func.sdc
 set vt_tags     {L R SL}
-set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Synthesis keeps every scan flop out of mapping. From the scan stage on,
+# the rising-edge scan flops are free for sizing, since an x1 scan flop on a
+# long net was the launch of the worst setup path.
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -62,6 +65,11 @@ proc open_stage {db {corners {SS}}} {
     read_db $build/$db
     set_parasitics
     set_dont_use $dont_use
+
+    # The ban on *xp* cells also bars the HB delay cells, and without them
+    # hold repair after the tree took 5,656 buffers, whose legalization grew
+    # the wire length by 21%.
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
 proc save_stage {db} {
@@ -108,11 +116,13 @@ proc check_constraints {} {
 # ----------------------------------------------------------------------------
 
 # Hierarchy prefixes of every instance whose path holds a unit, such as
-# u_tap_file_0 or lane[0].u_tap_file, each with its lane's prefix.
+# u_tap_file_0 or lane[0].u_tap_file, each with its lane's prefix. Clock tree
+# buffers carry a unit's name before an escaped slash (..._u_tap_file\/store),
+# which is no level of the hierarchy, so a prefix never ends in a backslash.
 proc unit_pairs {unit lane} {
     set pairs {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp "^(.*?${unit}\[^/\]*)/" [$inst getName] -> prefix]} {
+        if {[regexp "^(.*?${unit}\[^/\\\\\]*)/" [$inst getName] -> prefix]} {
             dict set pairs $prefix [string map [list $unit $lane] $prefix]
         }
     }
@@ -130,14 +140,17 @@ proc is_register {inst} {
 }
 
 # {file_flop lane_flop} for every path from a flop under file_prefix, through
-# logic only, to the D pin of a flop under lane_prefix.
+# logic only, to the D pin of a flop under lane_prefix. Registers are never
+# marked as seen, because the scan chain often runs from a file bit into the
+# SI pin of its own operand register, which is reached before its D pin.
 proc read_paths {file_prefix lane_prefix} {
     set paths {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![is_under $file_prefix [$inst getName]] || ![is_register $inst]} continue
         if {[[$inst getMaster] isBlock]} continue
         set front [list $inst]
-        set seen [dict create $inst 1]
+        set seen  [dict create]
+        set found [dict create]
         while {[llength $front]} {
             set next {}
             foreach driver $front {
@@ -146,19 +159,21 @@ proc read_paths {file_prefix lane_prefix} {
                     foreach sink [[$output getNet] getITerms] {
                         if {![$sink isInputSignal]} continue
                         set load [$sink getInst]
-                        if {[dict exists $seen $load]} continue
-                        dict set seen $load 1
                         if {[is_register $load]} {
                             if {[[$sink getMTerm] getName] eq "D" && [is_under $lane_prefix [$load getName]]} {
-                                lappend paths [list $inst $load]
+                                dict set found $load 1
                             }
-                        } else {
+                        } elseif {![dict exists $seen $load]} {
+                            dict set seen $load 1
                             lappend next $load
                         }
                     }
                 }
             }
             set front $next
+        }
+        foreach load [dict keys $found] {
+            lappend paths [list $inst $load]
         }
     }
     return $paths
