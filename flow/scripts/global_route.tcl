@@ -47,6 +47,10 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -max_passes 10000 -max_utilization 70
 repair_timing -hold -hold_margin 15 -max_utilization 70
 
+# The timing repairs left 62 pins over the slew limit in one run, behind a
+# BUFx2 that drove 51 loads, so the design rules are repaired once more.
+repair_design -slew_margin 20 -cap_margin 20
+
 # A full legalization here moved cells by 12,700 um in all, and 24,800 nets
 # were routed again. Only the new and resized cells are placed.
 detailed_placement -incremental
