@@ -199,7 +199,6 @@ $(BUILD)/final.odb: $(BUILD)/stamps/final.md5
 # loses every via, with a warning only, when they are not there. The
 # fakeram_256x64 abstract has no layout, so its cell stays empty.
 ASAP7       := $(FLOW_HOME)/platforms/asap7
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ASAP7)/lef/fakeram_256x64.lef
@@ -225,8 +224,10 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds.md5
 
 routed_picture: $(BUILD)/report/routed_layout.png
 
-$(BUILD)/report/routed_layout.png: $(BUILD)/final.gds
-	$(KLAYOUT_PYTHON) $(TCL)/routed_picture.py $< $(ASAP7)/KLayout/asap7.lyp $@
+$(BUILD)/report/routed_layout.png: $(BUILD)/final.odb $(TCL)/open.tcl $(TCL)/picture.tcl $(TCL)/picture.py $(TCL)/routed_picture.py
+	cd $(BUILD) && PICTURE_DB=final.odb PICTURE_CELLS=report/routed_cells.txt PICTURE_WIRES=report/routed_wires.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/picture.tcl 2>&1 | tee $(BUILD)/6_picture.log
+	python3 $(TCL)/routed_picture.py $(BUILD)/report/routed_cells.txt $(BUILD)/report/routed_wires.txt $@
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -287,10 +288,16 @@ unit:
 	    echo "$$bench: PASS"; \
 	done
 
+# Surviving sign-off mutants proved equal to the design, and two that change
+# an output refuted, so that a harness that cannot fail is caught.
+.PHONY: proofs
+proofs:
+	BUILD=$(BUILD) THREADS=$(THREADS) python3 scripts/mutant_proofs
+
 include flow/checks.mk
 
 # Functional sign-off groups that need only the sources
-test: cases model unit fourstate latency
+test: cases model unit proofs fourstate latency
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # Constraints and taps on the placed database

@@ -45,7 +45,7 @@ def main(cells_path, png_path):
     image[:, :] = (20, 20, 28)
 
     def box(values):
-        x0, y0, x1, y1 = (float(value) for value in values)
+        x0, y0, x1, y1 = (float(value) for value in values[:4])
         left = int((x0 - die[0]) * SCALE)
         right = max(left + 1, int((x1 - die[0]) * SCALE))
         top = height - max(1, int((y1 - die[1]) * SCALE))
