@@ -35,7 +35,7 @@ TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views routed_picture clean FORCE
+.PHONY: all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
 
 all: report
 
@@ -233,13 +233,24 @@ $(BUILD)/report/routed_layout.png: $(BUILD)/final.odb $(TCL)/open.tcl $(TCL)/pic
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Timing models at SS, TT and FF, abstract, netlist, parasitics, GDS and SDC
+# Timing models at SS, TT and FF, abstract, netlists, parasitics, GDS and SDC
 views: $(BUILD)/views/lauter_ss.lib
 
-$(BUILD)/views/lauter_ss.lib: $(BUILD)/final.gds
+$(BUILD)/views/lauter_ss.lib: $(BUILD)/final.gds $(TCL)/views.tcl $(TCL)/open.tcl $(SDC) $(SHIFT)
 	cd $(BUILD) && VIEW_CORNER=FF $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_ff.log
 	cd $(BUILD) && VIEW_CORNER=TT $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_tt.log
 	cd $(BUILD) && VIEW_CORNER=SS $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/views.tcl 2>&1 | tee $(BUILD)/7_views_ss.log
+
+# The views read back against the final database and the sign-off's port
+# figures, and each check once more on a damaged copy of its view.
+SIGNOFF_REPORT ?= $(PROJECT)/build/signoff/lauter/report.json
+CHECK_VIEWS     = THREADS=$(THREADS) $(PROJECT)/scripts/check_views --build $(BUILD) --report $(SIGNOFF_REPORT)
+
+views_check: $(BUILD)/views/lauter_ss.lib
+	$(CHECK_VIEWS) files abstract gds liberty netlist 2>&1 | tee $(BUILD)/7_views_check.log
+
+views_check_damaged: $(BUILD)/views/lauter_ss.lib
+	$(CHECK_VIEWS) damaged 2>&1 | tee $(BUILD)/7_views_check_damaged.log
 
 # ----------------------------------------------------------------------------
 # Reports and checks
