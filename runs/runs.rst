@@ -25,6 +25,17 @@ S3     LVT RVT SLVT    synth    not run   not run     not run   none      none  
 7      LVT RVT         groute   -55.3     -1,263.3    -10.4     0         not run    not run     not run
 7      LVT RVT         routed   -41.2     -750.2      -14.5     0         0          not run     not run
 7      LVT RVT         eco      +8.6      0           -14.5     0         0          8,787       6.43
+8      LVT RVT         placed   -14.7     -47.4       not run   none      none       not run     not run
+8      LVT RVT         cts      -4.9      -9.3        +5.5      none      none       not run     not run
+8      LVT RVT         groute   -69.2     -1,453.3    +5.1      0         not run    not run     not run
+9      LVT RVT         cts      -6.1      -10.6       +1.2      none      none       not run     not run
+9      LVT RVT         groute   -15.9     -117.3      +4.7      9         not run    not run     not run
+10     LVT RVT         placed   -34.5     -410.7      not run   none      none       not run     not run
+10     LVT RVT         cts      -1.5      -2.0        +8.1      none      none       not run     not run
+10     LVT RVT         groute   -9.4      -45.4       +10.2     1         not run    not run     not run
+11     LVT RVT         placed   -34.5     -410.7      not run   none      none       not run     not run
+11     LVT RVT         cts      -1.5      -2.0        +8.1      none      none       not run     not run
+11     LVT RVT         groute   -6.6      -40.6       +11.1     1         not run    not run     not run
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -36,4 +47,8 @@ clock trees and global route, and the routing of run 6 in Run 6: detailed
 routing, which was stopped with 5 markers left. Run 7 is the release run of
 the frozen RTL, with the whole sign-off (record Run 7: release run). Its
 routed and eco rows are timed on extracted parasitics, and its area is the
-sign-off's cell area without fill and taps.
+sign-off's cell area without fill and taps. Runs 8 to 11 are described in
+the record Runs 8 to 11: closure of hold, slew, port buffers and setup.
+Runs 8 and 9 were trials judged at global route, run 10 was stopped at the
+start of its detailed route, and run 11 is the closure run from a clean
+checkout. Rows from the tree on give hold at FF.
