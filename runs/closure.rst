@@ -255,3 +255,49 @@ same. Two mutants that do change an output are refuted in every run, so a
 harness that cannot fail would be seen. The sign-off still counts 93 and
 106 as survivors, since it reads no outside proof (control mutants 18 of
 20, against a bar of 14).
+
+Run 11: detailed route and ECO
+------------------------------
+
+Run 11 is ``make signoff THREADS=8`` from a clean checkout of commit
+708ee4d with an empty build folder. Up to global route it repeated run 10
+exactly, which shows that the flow repeats at a fixed thread count.
+
+.. table:: Run 11 by stage (setup at SS, hold at FF, 5% OCV)
+
+   =====================  ==========  ==========  ==========  ========
+   Stage                  Setup WNS   Setup TNS   Hold WNS    SS hold
+   =====================  ==========  ==========  ==========  ========
+   tree repaired          -1.5 ps     -2.0 ps     +8.1 ps     +14.9 ps
+   global route           -32.6 ps    -1,833.6    +1.4 ps     +9.6 ps
+   global route repaired  -6.6 ps     -40.6 ps    +11.1 ps    +14.0 ps
+   routed, extracted      -20.9 ps    -224.8 ps   -6.7 ps     -1.4 ps
+   after 346 swaps        +5.8 ps     0           -6.7 ps     not read
+   =====================  ==========  ==========  ==========  ========
+
+The detailed route took 12 iterations and 106 minutes at 8 threads (peak
+23.3 GB), and ended with 37 markers, against 0 in run 7:
+
+.. code-block:: text
+
+   iteration  0  16,878    3  480    6  104    9  72
+   iteration  1   5,047    4  215    7  103   10  62
+   iteration  2   3,676    5  128    8   87   11  37
+
+Setup lost 14 ps from global route to the extracted routes, where run 7
+gained 14 ps, and hold lost 17.8 ps at FF, four times the 4.1 ps of run 7.
+The cause has not been read from the paths yet. The ECO stage met setup by
+threshold swaps and found hold at -6.7 ps on two endpoints, so it added two
+hold buffers, took the wires off four nets and ran the detailed router:
+
+.. code-block:: text
+
+   before cells: hold WNS -6.7 ps, 0 slew and 0 capacitance violations
+   eco cells: 2 new or resized, 4 nets rerouted
+   iteration  0 758   2 758   4 80   6 41   8 25
+   iteration  1 758   3 117   5 50   7 25   9 18 at 70%
+
+The 37 markers of the first route were still there when the ECO route began
+and were counted with its own. At the time of this record the ECO route was
+in its tenth iteration, so run 11 has no final layout, no GDS and no
+sign-off report yet. Its own checks on the final layout have not run.

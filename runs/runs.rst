@@ -36,6 +36,8 @@ S3     LVT RVT SLVT    synth    not run   not run     not run   none      none  
 11     LVT RVT         placed   -34.5     -410.7      not run   none      none       not run     not run
 11     LVT RVT         cts      -1.5      -2.0        +8.1      none      none       not run     not run
 11     LVT RVT         groute   -6.6      -40.6       +11.1     1         not run    not run     not run
+11     LVT RVT         routed   -20.9     -224.8      -6.7      1         37         not run     not run
+11     LVT RVT         eco      +5.8      0           -6.7      1         running    not run     not run
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes

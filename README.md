@@ -7,14 +7,16 @@ four antenna ports in two combining lanes, giving the partial sums of four layer
 is accepted and one sum beat produced every 12 cycles. The routed block holds 63,661 cells and five
 256x64 SRAMs (four for tap records, one for the rotation table).
 
-![Routed layout, signal metals M2 to M7](runs/routed_layout.png)
+![Final layout of run 7 by unit, with the SRAMs and the signal routes by layer group](runs/routed_layout.png)
 
-The design is **not signed off**. The release run of the frozen RTL (run 7, built by the Makefile
-from synthesis at 8 threads) is routed, filled and streamed, and the whole sign-off has reported on
-it in both modes. It ends SIGNOFF OPEN: the checks that still fail are listed in
-[signoff/pending](signoff/pending) with their figures, and under Open items below. The
-specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the integration notes in
+The design is **not signed off**. The last whole sign-off is that of run 7, the release run of the
+frozen RTL (commit 6b56853 and its records), which ends SIGNOFF OPEN with hold and electrical in
+[signoff/pending](signoff/pending). The closure run (run 11, `make signoff THREADS=8` from a clean
+checkout of commit 708ee4d) keeps every port buffer, reaches global route at -6.6 ps setup and
++11.1 ps hold at FF with no slew violation, and was still in its ECO route when these records were
+written (record Runs 8 to 11: closure of hold, slew, port buffers and setup). The figures below are
+run 7's unless a row says otherwise. The specification is [doc/plan.rst](doc/plan.rst), the ports and
+registers are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst).
 
@@ -42,10 +44,10 @@ specification's uncertainty.
 | Sample-to-output latency | constant, at most 24 cycles | 16, constant | bench workload run |
 | Subcarrier rate | 12 cycles | 12.000 | bench workload run |
 | Symbol time | 40,178 cycles | 39,380 | bench workload run |
-| Read span, file bit to operand | at most 35 um | 6.43 um on the final layout | run 7, `make span_final` |
+| Read span, file bit to operand | at most 35 um | 6.43 um, all 3,112 read paths found | run 7, `make span_final` |
 | Size | about 50,000 cells | 59,538 synthesized, 63,661 placed on the final layout | run 7 |
 | Coverage | 90% of lines and branches | 99.05% of lines, 98.31% of branches | run 7, sign-off |
-| Mutants | sign-off bars | 30 of 30, control 18 of 20 caught | run 7, sign-off |
+| Mutants | sign-off bars | 30 of 30, control 18 of 20 caught; the two survivors proved equal to the design | run 7, sign-off; `make proofs` |
 | Clock insertion delay | trees within 30 ps | clk 283.1 ps, axil_clk 284.9 ps at SS; 165.2 and 163.6 ps at FF | run 7, `make clock_insertion` |
 | Scan chains | sixteen, shifting | 7,409 flops in 16 chains, 0 mismatches | run 7, `make scan_shift` |
 
@@ -65,12 +67,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model tests, the unit benches, the four-state simulation of the RTL, the latency
-checks and `signoff run signoff/lauter.toml --only lock,design,bench,coverage,mutants`. It then
-runs synthesis and the flow through detailed placement, the early sign-off check of constraints and
-taps on the placed database, the floorplan check, the span report, the threshold mix count and the
-four-state simulation of the synthesized netlist. `make test` runs the verification part alone. CI
-starts from `.ci/run`.
+It runs the model tests, the unit benches, the mutant proofs, the four-state simulation of the RTL,
+the latency checks and `signoff run signoff/lauter.toml --only lock,design,bench,coverage,mutants`.
+It then runs synthesis and the flow through detailed placement, the early sign-off check of
+constraints and taps on the placed database, the floorplan check, the span report and its run on a
+damaged layout, the threshold mix count and the four-state simulation of the synthesized netlist.
+`make test` runs the verification part alone. CI starts from `.ci/run`.
 
 The project's own checks cover what the sign-off command does not measure. Each was seen to fail
 on a bad input.
@@ -80,16 +82,18 @@ on a bad input.
 | scan shift simulation | `make scan_shift` | every chain shifts a random pattern with its length and inversion |
 | four-state simulation | `make fourstate`, `make fourstate_netlist`, `make fourstate_final` | no control output unknown after reset |
 | latencies | `make latency` | recursion loop at most 12 cycles, sample to output constant and at most 24 |
-| read spans | `make span`, `make span_final` | every file bit within 35 um of its operand register |
+| read spans | `make span`, `make span_final`, `make span_damaged` | every read path from every file bit found, each within 35 um of its operand register |
 | threshold mix | `make vt_share`, `make vt_final` | SLVT at most 32% of cells |
-| floorplan | `make check`, `make outline_final` | outline, utilization, pin sides, SRAM placement, layers, scan flops |
+| floorplan | `make check`, `make outline_final` | outline, utilization, pin sides, port buffers, SRAM placement, layers, scan flops |
 | clock insertion | `make clock_insertion` | mean insertion delays of both trees within 30 ps, at SS and at FF |
+| mutant proofs | `make proofs` | surviving sign-off mutants proved equal to the design, two output-changing ones refuted |
+| hand-off views | `make views_check`, `make views_check_damaged` | views agree with the final layout and the sign-off's port figures |
 
 The block is flat, with one level, so flat timing across a hierarchy does not apply to it.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the own checks on the final
-layout (`make final_checks`) and then `signoff run signoff/lauter.toml`. It takes hours and runs
-outside CI.
+layout (`make final_checks`) and then `signoff run signoff/lauter.toml`. It takes about three hours
+at 8 threads and runs outside CI.
 
 ## Tools
 
@@ -104,13 +108,15 @@ the flow. Python 3 with pytest runs the model tests.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | top-level testbench |
 | tests/unit/ | unit benches |
-| tests/cases/ | stimulus and expected results generated by `model/make_cases.py` |
+| tests/cases/ | stimulus and expected results generated by `model/make_cases.py`, mutant patches |
 | tests/models/ | clock gate model for local simulation |
 | tests/scan/, tests/fourstate/, tests/latency/ | benches of the own checks |
+| tests/proofs/ | harnesses of the mutant proofs |
+| tests/span/ | damage script for the span report's failing run |
 | model/ | bit-exact reference model and its tests |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | synthesis settings and the Tcl stages of the flow |
-| scripts/ | own checks: scan shift, four-state, latency, span, threshold mix, floorplan, clock insertion |
+| scripts/ | own checks: scan shift, four-state, latency, span, threshold mix, floorplan, clock insertion, mutant proofs, view read-back |
 | signoff/ | sign-off configuration and locked limits |
 | runs/ | run table and run records |
 | doc/ | specification, interface, design review |
@@ -123,15 +129,17 @@ the flow. Python 3 with pytest runs the model tests.
 | `make scan` | scan flops swapped in |
 | `make floorplan` | die, pins, SRAMs, taps |
 | `make pdn` | power grid |
-| `make place` | regions, global placement, repair, detailed placement |
-| `make report` | timing reports and the layout picture |
+| `make place` | regions, global placement, port buffers, repair, detailed placement |
+| `make report` | timing reports and the placed layout picture |
 | `make stitch` | sixteen scan chains stitched by location |
 | `make cts` | clock trees, setup repair, hold repair in both modes |
-| `make groute` | global route and repair |
+| `make groute` | global route and repair on the routes |
 | `make route` | detailed route |
-| `make eco` | setup and hold repair on the routed database, incremental routing |
+| `make eco` | threshold swaps for setup, hold and slew cells routed where a violation remains |
 | `make final` | fill, final database, netlist and routed timing |
 | `make gds` | GDS through KLayout |
+| `make routed_picture` | picture of the final layout by unit, SRAM and routing layer |
+| `make views` | hand-off views under build/flow/views (doc/integration.rst, section 1) |
 | `make span` | read spans from file bits to operand registers |
 | `make check` | floorplan and scan targets |
 
@@ -140,25 +148,25 @@ the content of its inputs changes.
 
 ## Open items
 
-- Not signed off. The whole sign-off of run 7 passes every check except hold and electrical, which
-  are listed in signoff/pending with their figures. Both need cells added after routing, and the
-  ECO stage cannot yet route new cells: its incremental detailed route of 460 hold buffers rose
-  past 745,000 markers in the first iteration and was stopped (record Run 7: release run). The ECO
-  stage therefore only swaps threshold flavours, which keep every wire. A trial with 9 hold buffers
-  ended its first router iteration with 832 markers after 14.5 minutes; the later iterations were
-  not run.
-- Timing repair removed the input buffers of five ports (s_axis_smp_tdata[10], [43], [46],
-  s_axis_smp_tvalid, s_axis_tap_tvalid). The repairs should keep port buffers.
-- The clk tree's register arrivals spread over about 64 ps at SS, so the worst setup path had
-  70 ps of skew against it at global route. A trial with tighter leaf clusters did not narrow the
-  spread.
+- Not signed off. Run 7's whole sign-off fails hold (-16.6 ps at FF) and electrical (67 slew pins, 5
+  ports without a buffer), listed in signoff/pending. The closure flow fixes the slew and the port
+  buffers before routing (run 11: no slew violation at global route, 473 port buffers kept, the
+  floorplan check fails on a port that meets logic), but no sign-off has run on its layout yet.
+- Run 11's detailed route ended with 37 markers after 12 iterations (run 7: 0), and its extracted
+  routes lost 14 ps of setup and 17.8 ps of hold at FF against global route (-20.9 ps and -6.7 ps).
+  The threshold swaps of the ECO stage met setup (+5.8 ps), and two hold buffers sent it into an
+  ECO route of the whole die, which was in its tenth iteration with 18 markers when this was
+  written. The cause of the larger routed shift has not been read from the paths.
+- Any new cell after routing costs a detailed route of the whole die: the router has no mode that
+  routes a list of nets, and an ECO route trial on run 7 (114 cells) left 823 markers after three
+  iterations of 10 to 20 minutes. The flow therefore has to reach the router with hold met with
+  margin.
+- The clk tree's register arrivals spread from 256 to 323 ps at SS. The spread lies between the
+  leaves' inputs, not inside the leaves (at most 8.6 ps) and not between gated and free registers
+  as a whole.
 - The five SRAMs are fakeram_256x64 abstracts with a typical-only timing view and an empty layout,
   so every SRAM timing, power and IR figure is an estimate, and the chip must supply real SRAMs.
-- Two drawn mutants survive and are argued to change no port: register file, table part register
-  loaded on every edge; tap loader, an extra bit in the first record select. Both rest on reasoning
-  only.
-- The read span report finds 2,672 read paths on the final layout and 3,112 on the placed one, and
-  the difference has not been traced.
-- Run 7 was made with `make gds` and then the sign-off and `make final_checks` side by side, which
-  is what `make signoff` runs one after the other. The hand-off views (`make views`) were written
-  from run 7's final layout after the sign-off, and nothing has read them back yet.
+- The sign-off still counts the two proved mutants (93, 106) as survivors, since it reads no
+  outside proof; the control bar (14 of 20) is met.
+- The hand-off views and their read-back were built and checked on run 7's final layout only, and
+  no release 1.0 has been tagged, since no run has signed off.
