@@ -31,11 +31,22 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(DONT_USE)"
 
 STAGE = cd $(BUILD) && $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+# Every stage's time and peak memory go to stage_times.csv.
+STAGE_RUN = $(PROJECT)/scripts/stage_run --times $(BUILD)/stage_times.csv
+stage = cd $(BUILD) && $(STAGE_RUN) --log $(BUILD)/$(1).log --threads $(or $(4),$(THREADS)) $(3) -- \
+    $(OPENROAD) -exit -no_init -threads $(or $(4),$(THREADS)) $(TCL)/$(2)
+
+# The detailed router peaked at 23.3 GB with 8 threads, most of it the
+# design, and scaled to 7.8 cores of 8. It gets more threads than the other
+# stages, and is stopped when its marker count stalls.
+ROUTE_THREADS   ?= 12
+ROUTER_PATIENCE ?= 6
 TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
+.PHONY: router_watch all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
 
 all: report
 
@@ -98,7 +109,7 @@ synth: $(BUILD)/1_synth.v
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.md5
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(STAGE_RUN) --log $(BUILD)/1_synth.log --threads $(THREADS) -- $(ORFS) synth
 	cp $(BUILD)/orfs/results/asap7/lauter/base/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/asap7/lauter/base/synth_stat.txt $(BUILD)/synth_stat.txt
 
@@ -109,7 +120,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.md5
 scan: $(BUILD)/1_scan.odb
 
 $(BUILD)/1_scan.odb: $(BUILD)/stamps/scan.md5
-	$(STAGE) $(TCL)/scan.tcl 2>&1 | tee $(BUILD)/1_scan.log
+	$(call stage,1_scan,scan.tcl)
 
 # ----------------------------------------------------------------------------
 # Floorplan, pins, macros and taps
@@ -118,10 +129,10 @@ $(BUILD)/1_scan.odb: $(BUILD)/stamps/scan.md5
 floorplan: $(BUILD)/2_4_taps.odb
 
 $(BUILD)/2_4_taps.odb: $(BUILD)/stamps/floorplan.md5
-	$(STAGE) $(TCL)/floorplan.tcl 2>&1 | tee $(BUILD)/2_1_floorplan.log
-	$(STAGE) $(TCL)/pins.tcl      2>&1 | tee $(BUILD)/2_2_pins.log
-	$(STAGE) $(TCL)/macros.tcl    2>&1 | tee $(BUILD)/2_3_macros.log
-	$(STAGE) $(TCL)/taps.tcl      2>&1 | tee $(BUILD)/2_4_taps.log
+	$(call stage,2_1_floorplan,floorplan.tcl)
+	$(call stage,2_2_pins,pins.tcl)
+	$(call stage,2_3_macros,macros.tcl)
+	$(call stage,2_4_taps,taps.tcl)
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -130,7 +141,7 @@ $(BUILD)/2_4_taps.odb: $(BUILD)/stamps/floorplan.md5
 pdn: $(BUILD)/2_5_pdn.odb
 
 $(BUILD)/2_5_pdn.odb: $(BUILD)/stamps/pdn.md5
-	$(STAGE) $(TCL)/pdn.tcl 2>&1 | tee $(BUILD)/2_5_pdn.log
+	$(call stage,2_5_pdn,pdn.tcl)
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -139,10 +150,10 @@ $(BUILD)/2_5_pdn.odb: $(BUILD)/stamps/pdn.md5
 place: $(BUILD)/3_4_detail_place.odb
 
 $(BUILD)/3_4_detail_place.odb: $(BUILD)/stamps/place.md5
-	$(STAGE) $(TCL)/regions.tcl      2>&1 | tee $(BUILD)/3_1_regions.log
-	$(STAGE) $(TCL)/global_place.tcl 2>&1 | tee $(BUILD)/3_2_global_place.log
-	$(STAGE) $(TCL)/repair.tcl       2>&1 | tee $(BUILD)/3_3_repair.log
-	$(STAGE) $(TCL)/detail_place.tcl 2>&1 | tee $(BUILD)/3_4_detail_place.log
+	$(call stage,3_1_regions,regions.tcl)
+	$(call stage,3_2_global_place,global_place.tcl)
+	$(call stage,3_3_repair,repair.tcl)
+	$(call stage,3_4_detail_place,detail_place.tcl)
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -151,7 +162,7 @@ $(BUILD)/3_4_detail_place.odb: $(BUILD)/stamps/place.md5
 stitch: $(BUILD)/4_1_stitch.odb
 
 $(BUILD)/4_1_stitch.odb: $(BUILD)/stamps/stitch.md5
-	$(STAGE) $(TCL)/stitch.tcl 2>&1 | tee $(BUILD)/4_1_stitch.log
+	$(call stage,4_1_stitch,stitch.tcl)
 
 # ----------------------------------------------------------------------------
 # Clock trees and hold
@@ -160,9 +171,9 @@ $(BUILD)/4_1_stitch.odb: $(BUILD)/stamps/stitch.md5
 cts: $(BUILD)/4_4_shift_hold.odb
 
 $(BUILD)/4_4_shift_hold.odb: $(BUILD)/stamps/cts.md5
-	$(STAGE) $(TCL)/cts.tcl        2>&1 | tee $(BUILD)/4_2_cts.log
-	$(STAGE) $(TCL)/cts_repair.tcl 2>&1 | tee $(BUILD)/4_3_cts_repair.log
-	$(STAGE) $(TCL)/shift_hold.tcl 2>&1 | tee $(BUILD)/4_4_shift_hold.log
+	$(call stage,4_2_cts,cts.tcl)
+	$(call stage,4_3_cts_repair,cts_repair.tcl)
+	$(call stage,4_4_shift_hold,shift_hold.tcl)
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -171,25 +182,24 @@ $(BUILD)/4_4_shift_hold.odb: $(BUILD)/stamps/cts.md5
 groute: $(BUILD)/5_1_global_route.odb
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/stamps/groute.md5
-	$(STAGE) $(TCL)/global_route.tcl 2>&1 | tee $(BUILD)/5_1_global_route.log
+	$(call stage,5_1_global_route,global_route.tcl)
 
 route: $(BUILD)/5_2_detail_route.odb
 
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/route.md5
-	$(STAGE) $(TCL)/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_detail_route.log
+	$(call stage,5_2_detail_route,detail_route.tcl,--watch-router $(ROUTER_PATIENCE),$(ROUTE_THREADS))
 
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.md5
-	cd $(BUILD) && EXTRACT_DB=5_2_detail_route.odb EXTRACT_SPEF=5_2_detail_route.spef \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/extract.tcl 2>&1 | tee $(BUILD)/5_3_extract.log
-	$(STAGE) $(TCL)/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+	export EXTRACT_DB=5_2_detail_route.odb EXTRACT_SPEF=5_2_detail_route.spef; $(call stage,5_3_extract,extract.tcl)
+	$(call stage,5_3_eco,eco.tcl,--watch-router $(ROUTER_PATIENCE),$(ROUTE_THREADS))
 
 final: $(BUILD)/final.odb
 
 $(BUILD)/final.odb: $(BUILD)/stamps/final.md5
-	$(STAGE) $(TCL)/fill.tcl         2>&1 | tee $(BUILD)/5_4_fill.log
-	$(STAGE) $(TCL)/shift_report.tcl 2>&1 | tee $(BUILD)/5_5_shift_report.log
+	$(call stage,5_4_fill,fill.tcl)
+	$(call stage,5_5_shift_report,shift_report.tcl)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -259,7 +269,7 @@ views_check_damaged: $(BUILD)/views/lauter_ss.lib
 report: $(BUILD)/report/timing.rpt
 
 $(BUILD)/report/timing.rpt: $(BUILD)/stamps/report.md5
-	$(STAGE) $(TCL)/report.tcl 2>&1 | tee $(BUILD)/4_report.log
+	$(call stage,4_report,report.tcl)
 	$(STAGE) $(TCL)/picture.tcl > $(BUILD)/4_picture.log 2>&1
 	python3 $(TCL)/picture.py $(BUILD)/report/cells.txt $(BUILD)/report/layout.png
 
@@ -315,14 +325,23 @@ test: cases model unit proofs fourstate latency
 early: $(BUILD)/3_4_detail_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/3_4_detail_place.odb -j $(THREADS)
 
-ci: test place early check span span_damaged vt_share fourstate_netlist
+ci: test place early check span span_damaged vt_share fourstate_netlist router_watch
+
+# The router watch must stop a stalled marker count and pass a converging one.
+router_watch:
+	mkdir -p $(BUILD)
+	scripts/stage_run --log $(BUILD)/router_converging.log --watch-router 6 -- cat tests/cases/router/converging.log > /dev/null
+	if scripts/stage_run --log $(BUILD)/router_stalled.log --watch-router 6 -- cat tests/cases/router/stalled.log > /dev/null; then \
+	    echo "router watch passed a stalled route"; exit 1; fi
+	grep -q "router stalled: 104 markers in iteration 14, none below 103 for 6 iterations" $(BUILD)/router_stalled.log
+	@echo "router watch stopped the stalled route, as it must"
 
 # Everything from a clean checkout, the own checks on the final layout and
 # the whole sign-off. Sign-off runs even where an own check fails.
 signoff: $(BUILD)/final.gds $(BUILD)/report/routed_layout.png
 	status=0; \
 	$(MAKE) -k final_checks || status=1; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \
+	$(STAGE_RUN) --log $(BUILD)/8_signoff.log --threads $(THREADS) -- signoff run $(SIGNOFF_CFG) -j $(THREADS) || status=1; \
 	exit $$status
 
 clean:

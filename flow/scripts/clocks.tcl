@@ -41,3 +41,169 @@ proc report_slack {label} {
         [worst_slack -corner ff -min] [total_negative_slack -corner ff -min] \
         [worst_slack -corner ss -min]]
 }
+
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+
+# The ASAP7 flavours of a cell share one layout, so a swap moves no cell and
+# no wire.
+proc faster {master} {
+    if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { return ${base}_ASAP7_75t_L }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_SL }
+    return ""
+}
+
+proc slower {master} {
+    if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_R }
+    return ""
+}
+
+# Combinational cells of a path, from the endpoint back to the launching
+# register or port. The clock network ahead of it is left alone.
+proc data_cells {path_end} {
+    set cells {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+        if {[get_property $pin is_port]} break
+        set cell [get_cells -of_objects $pin]
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        if {[$master isSequential] || [$master isBlock]} break
+        dict set cells [get_full_name $cell] $cell
+    }
+    return $cells
+}
+
+proc swap_cell {cell target} {
+    set lib_cell [get_lib_cells -quiet */$target]
+    if {$lib_cell eq ""} { return 0 }
+    replace_cell $cell [lindex $lib_cell 0]
+    return 1
+}
+
+# Every cell on a setup path under the margin at SS goes one step faster.
+proc setup_swaps {margin {rounds 6}} {
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -corner ss -slack_max $margin \
+            -group_path_count 5000 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        set candidates {}
+        foreach path_end $ends {
+            set candidates [dict merge $candidates [data_cells $path_end]]
+        }
+        set count 0
+        dict for {name cell} $candidates {
+            set target [faster [get_property $cell ref_name]]
+            if {$target ne "" && [swap_cell $cell $target]} { incr count }
+        }
+        incr swapped $count
+        puts [format "setup swaps round %d: %d paths under %.0f ps, %d cells faster, setup WNS %.1f ps" \
+            $round [llength $ends] $margin $count [worst_slack -corner ss -max]]
+        if {!$count} break
+    }
+    return $swapped
+}
+
+# Cells on a hold path under the margin go one step slower where the setup
+# slack through them at SS keeps the setup margin. A swap that costs more is
+# taken back.
+proc hold_swaps {hold_margin setup_margin {rounds 4}} {
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set count 0
+        set paths 0
+        set candidates {}
+        foreach corner {ff ss} {
+            # A later search frees the paths of the one before.
+            set ends [find_timing_paths -path_delay min -corner $corner \
+                -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
+            incr paths [llength $ends]
+            foreach path_end $ends {
+                set candidates [dict merge $candidates [data_cells $path_end]]
+            }
+        }
+        if {!$paths} break
+        dict for {name cell} $candidates {
+            set master [get_property $cell ref_name]
+            set target [slower $master]
+            if {$target eq ""} continue
+            set setup_before [cell_setup_slack $cell]
+            if {$setup_before < $setup_margin + 15} continue
+            if {![swap_cell $cell $target]} continue
+            if {[cell_setup_slack $cell] < $setup_margin} {
+                swap_cell $cell $master
+                continue
+            }
+            incr count
+        }
+        incr swapped $count
+        puts [format "hold swaps round %d: %d paths under %.0f ps, %d cells slower, hold WNS %.1f ps FF %.1f ps SS" \
+            $round $paths $hold_margin $count [worst_slack -corner ff -min] \
+            [worst_slack -corner ss -min]]
+        if {!$count} break
+    }
+    return $swapped
+}
+
+# Worst setup slack at SS through the outputs of a cell, in ps.
+proc cell_setup_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Scan paths in the functional session
+# ----------------------------------------------------------------------------
+
+# The functional SDC holds scan_en at 0, which leaves the shift paths into
+# the SI pins untimed. With scan_en free and its own paths false, one session
+# times the functional and the shift paths for hold together, under the same
+# uncertainty and derates as the shift SDC. scan_en is constant in both
+# modes, so its paths are timed in neither.
+proc time_shift_paths {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Threshold share
+# ----------------------------------------------------------------------------
+
+proc report_vt_share {label} {
+    array set count {SL 0 L 0 R 0}
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} continue
+        incr count($flavour)
+        incr total
+    }
+    puts [format "%-22s threshold share SLVT %.2f%%  LVT %.2f%%  RVT %.2f%% of %d cells" $label \
+        [expr {100.0 * $count(SL) / $total}] [expr {100.0 * $count(L) / $total}] \
+        [expr {100.0 * $count(R) / $total}] $total]
+}
+
+# ----------------------------------------------------------------------------
+# Port hold margin
+# ----------------------------------------------------------------------------
+
+# The input delays count from a register near the mean clock arrival, and the
+# routed clock reached it 12 ps earlier than the global route estimate did,
+# so the input paths lose more hold after routing than the others. For the
+# hold repair their minimum delay is lowered by the extra margin, and set
+# back to the SDC's value after it.
+proc port_hold_margin {extra} {
+    foreach name {core axil sample_inputs tap_inputs scan_inputs axil_inputs} {
+        if {![info exists ::$name]} { error "port_hold_margin: the SDC set no $name" }
+    }
+    foreach {reference ports} [list $::core $::sample_inputs $::core $::tap_inputs \
+                                    $::core $::scan_inputs $::axil $::axil_inputs] {
+        set_input_delay {*}$reference -min [expr {-$extra}] $ports
+    }
+}

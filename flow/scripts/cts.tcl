@@ -111,6 +111,23 @@ foreach entry $srams {
 }
 
 # ----------------------------------------------------------------------------
+# Gated root rules
+# ----------------------------------------------------------------------------
+
+# The tree builder gives every root net double spacing, those behind the
+# clock gates too. The eleven step clock gates of a tap file sit side by side
+# with their root buffers, and in one run all 34 markers that the router
+# could not clear lay on those root nets within 1 um. The rule stays on the
+# trunks from the clock ports and is taken off behind the gates.
+set freed 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [ungated_port $net] ne ""} continue
+    $net setNonDefaultRule NULL
+    incr freed
+}
+puts "non-default rule taken off $freed gated clock nets"
+
+# ----------------------------------------------------------------------------
 # axil_clk insertion delay
 # ----------------------------------------------------------------------------
 

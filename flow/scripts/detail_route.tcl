@@ -73,15 +73,20 @@ puts "M4 track offset [expr {($offset + $pitch) / 1000.0}] um, M4 ports moved: $
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The first routing of this block fell from 23,980 markers to 5 in six
-# iterations and then stayed at 5 on gated clock roots and two short wires,
-# at about 4 minutes an iteration. The router stops after iteration 12, and
-# the ECO stage reroutes the nets that still have markers.
+# The router runs until no marker is left. stage_run stops it, and the stage
+# fails, when the count has not fallen for several iterations.
 detailed_route \
     -output_drc            $out/route_drc.rpt \
     -drc_report_iter_step  5 \
-    -droute_end_iter       12 \
+    -droute_end_iter       64 \
     -verbose               1
+
+set markers [route_markers $out/route_drc.rpt]
+puts "router markers: $markers"
+if {$markers} {
+    save_stage 5_2_detail_route.failed.odb
+    error "$markers router markers after detailed routing"
+}
 
 if {[check_antennas -report_file $out/route_antenna.rpt]} {
     error "antenna violations after detailed routing"

@@ -29,62 +29,23 @@ report_insertion_delays {ss ff}
 report_slack "routed"
 
 # ----------------------------------------------------------------------------
-# Setup repair
+# Threshold swaps
 # ----------------------------------------------------------------------------
 
-# Only threshold swaps, one step faster (RVT to LVT, LVT to SLVT) on the data
-# cells of every path under the margin. The ASAP7 flavours of a cell share
-# one layout, so the wires stay as routed and only the GDS changes.
-# repair_timing limited to threshold swaps crashed.
-proc faster {master} {
-    if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { return ${base}_ASAP7_75t_L }
-    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_SL }
-    return ""
-}
-
-proc data_cells {path_end} {
-    set cells {}
-    set pins [[$path_end path] pins]
-    foreach pin [lrange $pins 1 end] {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} break
-        set master [[sta::sta_to_db_inst $cell] getMaster]
-        if {[$master isSequential] || [$master isBlock]} break
-        dict set cells [get_full_name $cell] $cell
-    }
-    return $cells
-}
-
-set swapped 0
-for {set round 1} {$round <= 6} {incr round} {
-    set ends [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin \
-        -group_path_count 5000 -endpoint_path_count 1]
-    if {![llength $ends]} break
-    set candidates {}
-    foreach path_end $ends {
-        set candidates [dict merge $candidates [data_cells $path_end]]
-    }
-    set count 0
-    dict for {name cell} $candidates {
-        set target [faster [get_property $cell ref_name]]
-        if {$target eq ""} continue
-        set lib_cell [get_lib_cells -quiet */$target]
-        if {$lib_cell eq ""} continue
-        replace_cell $cell [lindex $lib_cell 0]
-        incr count
-    }
-    incr swapped $count
-    puts [format "round %d: %d paths under %.0f ps, %d threshold swaps, setup WNS %.1f ps" $round [llength $ends] \
-        $setup_margin $count [worst_slack -corner ss -max]]
-    if {!$count} break
-}
-puts "eco threshold swaps: $swapped"
+# Setup paths under the margin get faster cells. repair_timing limited to
+# threshold swaps crashed.
+time_shift_paths
+report_slack "routed, shift paths"
+report_vt_share "routed"
+puts "eco setup swaps: [setup_swaps $setup_margin]"
+report_vt_share "swapped"
+report_slack "swapped"
 
 # ----------------------------------------------------------------------------
 # Hold and slew cells
 # ----------------------------------------------------------------------------
 
-set hold_wns   [expr {[worst_slack -min] * 1.0}]
+set hold_wns   [expr {min([worst_slack -corner ff -min], [worst_slack -corner ss -min])}]
 set slew_count [sta::max_slew_violation_count]
 set cap_count  [sta::max_capacitance_violation_count]
 puts [format "before cells: hold WNS %.1f ps, %d slew and %d capacitance violations" $hold_wns $slew_count $cap_count]
@@ -144,19 +105,24 @@ if {$hold_wns < 0 || $slew_count || $cap_count} {
     }
     puts "eco cells: [llength $touched] new or resized, [dict size $rewired] nets rerouted"
 
-    global_route -end_incremental
+    # Without -allow_congestion the incremental route takes in every net that
+    # crosses a gcell over capacity and clears its wires as well.
+    global_route -end_incremental -allow_congestion
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+    puts "eco route: $unrouted nets without wires"
+
     detailed_route \
         -output_drc            $out/eco_drc.rpt \
         -drc_report_iter_step  5 \
-        -droute_end_iter       20 \
+        -droute_end_iter       64 \
         -verbose               1
 
-    set markers 0
-    set drc [open $out/eco_drc.rpt]
-    while {[gets $drc line] >= 0} {
-        if {[string match "violation type*" $line]} { incr markers }
-    }
-    close $drc
+    set markers [route_markers $out/eco_drc.rpt]
     puts "eco router markers: $markers"
     if {$markers} { error "$markers router markers after the eco route" }
 }

@@ -42,10 +42,22 @@ global_route -start_incremental
 # the lanes broke the slew limit after routing.
 repair_design -slew_margin 20 -cap_margin 20
 
-# Hold moved by -4.1 ps from here to the extracted routes, and the sign-off
-# read a further -2.1 ps. The margin covers both with room to spare.
-repair_timing -setup -setup_margin 10 -max_passes 10000 -max_utilization 70
-repair_timing -hold -hold_margin 15 -max_utilization 70
+# The margins cover the change from these routes to the extracted ones (see
+# the closure record). Threshold swaps come first, since they move nothing.
+set setup_margin 20
+set hold_margin  15
+report_vt_share "global route"
+puts "setup threshold swaps: [setup_swaps $setup_margin]"
+repair_timing -setup -setup_margin $setup_margin -max_passes 10000 -max_utilization 70
+report_slack "setup repaired"
+
+# Hold is repaired in both modes at once, and the input ports get 15 ps
+# more margin than the rest.
+time_shift_paths
+port_hold_margin 15
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+port_hold_margin 0
+report_vt_share "hold repaired"
 
 # The timing repairs left 62 pins over the slew limit in one run, behind a
 # BUFx2 that drove 51 loads, so the design rules are repaired once more.

@@ -202,3 +202,18 @@ proc driver_through_buffers {iterm} {
     }
     return {}
 }
+
+# ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+
+proc route_markers {report} {
+    if {![file exists $report]} { error "no router marker report $report" }
+    set markers 0
+    set drc [open $report]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type*" $line]} { incr markers }
+    }
+    close $drc
+    return $markers
+}
