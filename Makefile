@@ -46,7 +46,7 @@ TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: router_watch all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
+.PHONY: router_watch route_shift all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
 
 all: report
 
@@ -200,6 +200,14 @@ final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/final.md5
 	$(call stage,5_4_fill,fill.tcl)
 	$(call stage,5_5_shift_report,shift_report.tcl)
+
+# Worst endpoints on the global routes against the extracted ones
+route_shift: $(BUILD)/5_3_eco.odb
+	cd $(BUILD) && SHIFT_DB=5_1_global_route.odb SHIFT_OUT=report/shift_global.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/route_shift.tcl > 5_6_shift_global.log 2>&1
+	cd $(BUILD) && SHIFT_DB=5_2_detail_route.odb SHIFT_SPEF=5_2_detail_route.spef SHIFT_OUT=report/shift_routed.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/route_shift.tcl > 5_6_shift_routed.log 2>&1
+	scripts/route_shift $(BUILD)/report/shift_global.txt $(BUILD)/report/shift_routed.txt | tee $(BUILD)/report/route_shift.txt
 
 # ----------------------------------------------------------------------------
 # GDS

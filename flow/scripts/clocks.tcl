@@ -82,7 +82,10 @@ proc swap_cell {cell target} {
 }
 
 # Every cell on a setup path under the margin at SS goes one step faster.
-proc setup_swaps {margin {rounds 6}} {
+# A swap drops the estimated parasitics of the cell's nets, though not those
+# read from SPEF, so a session on estimates passes the command that renews
+# them after each round.
+proc setup_swaps {margin {refresh ""} {rounds 6}} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay max -corner ss -slack_max $margin \
@@ -98,6 +101,7 @@ proc setup_swaps {margin {rounds 6}} {
             if {$target ne "" && [swap_cell $cell $target]} { incr count }
         }
         incr swapped $count
+        if {$refresh ne ""} { {*}$refresh }
         puts [format "setup swaps round %d: %d paths under %.0f ps, %d cells faster, setup WNS %.1f ps" \
             $round [llength $ends] $margin $count [worst_slack -corner ss -max]]
         if {!$count} break
@@ -107,7 +111,8 @@ proc setup_swaps {margin {rounds 6}} {
 
 # Cells on a hold path under the margin go one step slower where the setup
 # slack through them at SS keeps the setup margin. A swap that costs more is
-# taken back.
+# taken back. The parasitics must come from SPEF, since the check follows
+# each swap.
 proc hold_swaps {hold_margin setup_margin {rounds 4}} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {

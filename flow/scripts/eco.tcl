@@ -32,12 +32,14 @@ report_slack "routed"
 # Threshold swaps
 # ----------------------------------------------------------------------------
 
-# Setup paths under the margin get faster cells. repair_timing limited to
-# threshold swaps crashed.
+# Setup paths under the margin get faster cells, then hold paths under the
+# margin slower ones where setup allows. repair_timing limited to threshold
+# swaps crashed.
 time_shift_paths
 report_slack "routed, shift paths"
 report_vt_share "routed"
 puts "eco setup swaps: [setup_swaps $setup_margin]"
+puts "eco hold swaps: [hold_swaps $hold_margin $setup_margin]"
 report_vt_share "swapped"
 report_slack "swapped"
 

@@ -29,6 +29,20 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+
+# The margins cover the change from these routes to the extracted ones (see
+# the closure record). Swaps come first, since they move nothing, and are
+# made while every net still has its route.
+set setup_margin 20
+set hold_margin  15
+report_vt_share "global route"
+puts "setup threshold swaps: [setup_swaps $setup_margin {estimate_parasitics -global_routing}]"
+report_vt_share "swapped"
+report_slack "swapped"
+
+# ----------------------------------------------------------------------------
 # Repair on the routes
 # ----------------------------------------------------------------------------
 
@@ -42,12 +56,6 @@ global_route -start_incremental
 # the lanes broke the slew limit after routing.
 repair_design -slew_margin 20 -cap_margin 20
 
-# The margins cover the change from these routes to the extracted ones (see
-# the closure record). Threshold swaps come first, since they move nothing.
-set setup_margin 20
-set hold_margin  15
-report_vt_share "global route"
-puts "setup threshold swaps: [setup_swaps $setup_margin]"
 repair_timing -setup -setup_margin $setup_margin -max_passes 10000 -max_utilization 70
 report_slack "setup repaired"
 
