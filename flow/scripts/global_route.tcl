@@ -32,10 +32,13 @@ report_slack "global route"
 # Threshold swaps
 # ----------------------------------------------------------------------------
 
-# The margins cover the change from these routes to the extracted ones (see
-# the closure record). Swaps come first, since they move nothing, and are
-# made while every net still has its route.
-set setup_margin 20
+# From these routes to the extracted ones, run 11's 50 worst endpoints lost
+# 6.7 ps of setup on average (standard deviation 13.5 ps) and 3.6 ps of hold
+# at FF (3.6 ps), input ports up to 24.2 ps. The margins are the mean and two
+# deviations for setup and three for hold, and ports get 15 ps more. Swaps
+# come first, since they move nothing, and are made while every net still
+# has its route.
+set setup_margin 35
 set hold_margin  15
 report_vt_share "global route"
 puts "setup threshold swaps: [setup_swaps $setup_margin {estimate_parasitics -global_routing}]"
