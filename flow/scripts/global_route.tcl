@@ -28,22 +28,13 @@ global_route -congestion_iterations 100 -resistance_aware
 estimate_parasitics -global_routing
 report_slack "global route"
 
-# ----------------------------------------------------------------------------
-# Threshold swaps
-# ----------------------------------------------------------------------------
-
 # From these routes to the extracted ones, run 11's 50 worst endpoints lost
 # 6.7 ps of setup on average (standard deviation 13.5 ps) and 3.6 ps of hold
 # at FF (3.6 ps), input ports up to 24.2 ps. The margins are the mean and two
-# deviations for setup and three for hold, and ports get 15 ps more. Swaps
-# come first, since they move nothing, and are made while every net still
-# has its route.
+# deviations for setup and three for hold, and ports get 15 ps more.
 set setup_margin 35
 set hold_margin  15
 report_vt_share "global route"
-puts "setup threshold swaps: [setup_swaps $setup_margin {estimate_parasitics -global_routing}]"
-report_vt_share "swapped"
-report_slack "swapped"
 
 # ----------------------------------------------------------------------------
 # Repair on the routes
@@ -59,8 +50,12 @@ global_route -start_incremental
 # the lanes broke the slew limit after routing.
 repair_design -slew_margin 20 -cap_margin 20
 
+# Threshold swaps of our own here left the estimator inconsistent, and the
+# repair that followed stopped with EST-0104. repair_timing swaps thresholds
+# itself.
 repair_timing -setup -setup_margin $setup_margin -max_passes 10000 -max_utilization 70
 report_slack "setup repaired"
+report_vt_share "setup repaired"
 
 # Hold is repaired in both modes at once, and the input ports get 15 ps
 # more margin than the rest.

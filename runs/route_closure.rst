@@ -1,0 +1,173 @@
+Run 12: routing to 0 markers and the route shift
+================================================
+
+Run 11 ended its detailed route with markers and lost setup and hold from
+global route to the extracted routes. This record reads both on run 11's
+databases, gives the fixes, and reports run 12, the next run from a clean
+checkout with them.
+
+1 Markers of run 11's detailed route
+------------------------------------
+
+The router stopped after its 12th iteration with 34 markers (37 in the
+iteration before, the figure given in the record of run 11). Read by type,
+layer and net from its marker report:
+
+.. table:: Run 11 route markers
+
+   ==========================  =====  ===========================================
+   Type                        Count  Layers
+   ==========================  =====  ===========================================
+   Metal Spacing               23     M2 3, M3 16, M4 3, M6 1
+   Lef58EolKeepOut             6      M2 3, M3 3
+   Short                       4      M2 3, M3 1
+   Lef58CutSpacingTable        1      V4
+   ==========================  =====  ===========================================
+
+Thirty-three of them lie within 1 um of (142.3, 19.5) um, on the root nets
+of the step clocks of lane 1's tap file, and the last on a value clock root
+of lane 0's tap file against VDD:
+
+.. code-block:: text
+
+   Metal Spacing  net:clknet_0_g_lane\[1\].u_tap_file\/store\[8\].step_clock
+                  net:clknet_0_g_lane\[1\].u_tap_file\/store\[1\].step_clock
+                  bbox = (142.2540, 19.8000) - (142.2720, 19.8180) on Layer M3
+
+The eleven step clock gates of a tap file share their enable logic and are
+placed side by side, each with the root buffer of its subtree. The tree
+builder gives every root net double spacing, 217 nets in all, 208 of them
+behind a clock gate. Eleven such nets leaving one 2 um spot left the router
+no legal way out. No SRAM pin, port, repair cell or congested gcell was
+among the markers.
+
+The tree stage now takes the rule off the nets behind the clock gates and
+keeps it on the 9 trunk nets from the clock ports. The route stage runs the
+router until no marker is left (``-droute_end_iter 64``) and
+``scripts/stage_run`` stops it when its count has not fallen below its
+best for 6 iterations. The stage fails when markers remain, and saves the
+database as 5_2_detail_route.failed.odb for reading. ``make router_watch``,
+in CI, shows the watch stopping a stalled count and passing a converging
+one.
+
+2 ECO route
+-----------
+
+The ECO's incremental global route now ends with ``-allow_congestion``,
+and the stage counts the nets without wires before the detailed route. On a
+copy of run 11's routed database, with the same two hold buffers, 4 nets
+had no wires, the four that the stage rewired. The first router iteration
+still took 20.4 minutes at 6 threads (peak 23.6 GB) and reported 758
+markers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 758.
+   Viol/Layer          M1     M2     M3     M4     V4     M6
+   CutSpcTbl            0      0      0      0      1      0
+   Metal Spacing      301    439      3      3      0      1
+   Short                0      3      1      0      0      0
+   eolKeepOut           0      3      3      0      0      0
+
+This is the count that run 11's ECO route reported without the option, so
+the congested gcell did not cause it, and the 34 markers carried over are a
+small part of it. Three quarters are metal spacing on M1 and M2, where the
+router joins the cell pins, in a database that the same router had left
+with 34 markers on M2 to M6. They appear when a routed database is read
+into a new process. The trial was stopped after the first iteration, since
+run 11's ECO route had shown the rest (758, 117, 80, 50, 41, 25, 25, 18 at
+70% of the tenth). The ECO in the same process as the first detailed route
+was not tried, because a trial costs a whole detailed route, and remains
+open.
+
+The ECO stage therefore avoids new cells. Hold paths under the margin get
+cells one threshold step slower (SLVT to LVT, LVT to RVT) where the setup
+slack through the cell at SS stays above the setup margin, after the
+setup swaps. Cells are added only for what the swaps leave.
+
+A swap drops the estimated parasitics of the cell's nets. On run 11's
+global-route database two swapped wire buffers on the scan_in[6] path lost
+their wire load, and the path read 53 ps faster than before the swap. With
+parasitics read from SPEF, as in the ECO stage, the same two swaps kept
+their loads and the path gained 10.4 ps:
+
+.. table:: Two swaps on the scan_in[6] hold path (FF, 15 ps port margin)
+
+   ==========================  ================  ================
+   Parasitics                  Before swaps      After swaps
+   ==========================  ================  ================
+   global route estimate       -3.9 ps           -50.9 ps
+   extracted (SPEF)            -6.6 ps           +3.8 ps
+   ==========================  ================  ================
+
+The swaps at global route now renew the estimate after each round.
+
+3 Timing from global route to the extracted routes
+--------------------------------------------------
+
+``make route_shift`` times the global-route database on its estimate and
+the routed database on its SPEF, and compares the 50 worst endpoints after
+extraction that both report. On run 11 (same netlist in both), in ps:
+
+.. table:: Change from global route to extracted routes, run 11
+
+   =============  ======  ======  ======  ======
+   Check          Item    Mean    SD      Worst
+   =============  ======  ======  ======  ======
+   setup SS       slack   -6.7    13.5    -33.4
+   setup SS       launch  -14.1   18.9    -86.4
+   setup SS       capture -19.4   1.7     -22.2
+   setup SS       data    +0.4    16.8    -37.7
+   hold FF        slack   -3.6    3.6     -24.2
+   hold FF        launch  -8.8    4.0     -12.6
+   hold FF        capture -7.9    4.6     -12.4
+   hold FF        data    -2.6    2.9     -16.6
+   =============  ======  ======  ======  ======
+
+The shift lies in the clock. The extracted tree is faster than its
+estimate, by 13.2 ps in the mean at SS (289.0 to 275.8 ps), but not
+evenly: the earliest registers gained 17.8 ps (251.1 to 233.3 ps) and the
+latest 3.3 ps (317.4 to 314.1 ps), so the spread grew by 14.5 ps. The
+capture clocks of the worst setup paths all came 15 to 22 ps earlier,
+while the data delays changed by +0.4 ps in the mean. Launch figures of
+-86.4 ps belong to endpoints whose worst path started elsewhere after
+routing. The input ports' delays count from a register near the mean
+clock arrival, so they moved with the mean, and the scan_in[6] path also
+lost 16.6 ps of data delay on two wire buffers.
+
+The estimate was not corrected at its cause: no layer or via values were
+fitted to the extraction. The global route stage instead sets its margins
+from the spread of the shift over those endpoints. Setup is repaired to
+35 ps (mean and two deviations, 33.7 ps), hold to 15 ps at both corners
+(mean and three deviations, 14.4 ps), and the input ports to 30 ps, since
+their worst loss was 24.2 ps. The ports get their margin by lowering their
+minimum input delays by 15 ps for the hold repair only.
+
+4 Setup before routing and the SLVT share
+-----------------------------------------
+
+Global route now swaps every cell on a setup path under the margin one
+threshold step faster before its repair, renewing the estimate after each
+round. On run 11's global-route database at a 20 ps margin:
+
+.. code-block:: text
+
+   global route           setup WNS    -6.6  TNS     -40.6  hold WNS    11.1
+   setup swaps round 1: 235 paths under 20 ps, 1161 cells faster, setup WNS 19.8 ps
+   setup swaps round 2: 1 paths under 20 ps, 3 cells faster, setup WNS 20.0 ps
+   after                  threshold share SLVT 1.71%  LVT 45.93%  RVT 52.36% of 63281 cells
+   after                  setup WNS    20.0  TNS       0.0  hold WNS     9.3
+
+The share is reported at each stage that swaps, against the
+specification's 32%.
+
+5 Clock tree spread
+-------------------
+
+The tree stage was run once more on run 11's stitched database with
+``-balance_levels``, which keeps the number of levels equal across clock
+gates. Every figure came out as without it (clk at SS: mean 295.5 ps,
+registers 263.0 to 326.8 ps, skew 34.5 ps before the axil_clk chain), so
+the levels were already equal and the spread lies in the wire and buffer
+delays above the leaves. The spread of leaf inputs has no target in the
+specification yet and is not balanced. This is the first of three attempts.
