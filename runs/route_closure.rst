@@ -100,7 +100,8 @@ their loads and the path gained 10.4 ps:
    extracted (SPEF)            -6.6 ps           +3.8 ps
    ==========================  ================  ================
 
-The swaps at global route now renew the estimate after each round.
+The setup swaps take a command that renews an estimate after each round,
+but on global routes they could not be kept (section 4).
 
 3 Timing from global route to the extracted routes
 --------------------------------------------------
@@ -146,20 +147,36 @@ minimum input delays by 15 ps for the hold repair only.
 4 Setup before routing and the SLVT share
 -----------------------------------------
 
-Global route now swaps every cell on a setup path under the margin one
-threshold step faster before its repair, renewing the estimate after each
-round. On run 11's global-route database at a 20 ps margin:
+Threshold swaps of the stage's own, ahead of its repair, were tried on a
+copy of run 12's tree database. With the estimate renewed after each round
+they took setup from -23.7 to +29.6 ps with 5,157 cells (SLVT 0.40% to
+6.09%), but the repair_design that follows then stopped:
 
 .. code-block:: text
 
-   global route           setup WNS    -6.6  TNS     -40.6  hold WNS    11.1
-   setup swaps round 1: 235 paths under 20 ps, 1161 cells faster, setup WNS 19.8 ps
-   setup swaps round 2: 1 paths under 20 ps, 3 cells faster, setup WNS 20.0 ps
-   after                  threshold share SLVT 1.71%  LVT 45.93%  RVT 52.36% of 63281 cells
-   after                  setup WNS    20.0  TNS       0.0  hold WNS     9.3
+   setup swaps round 1: 1028 paths under 35 ps, 4927 cells faster, setup WNS 9.5 ps
+   setup swaps round 2: 74 paths under 35 ps, 230 cells faster, setup WNS 29.6 ps
+   [ERROR EST-0104] inconsistent parasitics state
 
-The share is reported at each stage that swaps, against the
-specification's 32%.
+It stopped in the same way with the swaps inside the incremental route,
+without renewing the estimate, with the swaps made through the database
+instead of the resizer, and after a second full global route. The swaps
+therefore serve the routed database only, and global route leaves them to
+repair_timing, whose moves include threshold swaps. With the 35 ps margin it
+reached +35.1 ps on the same database, swapping 300 cells, but the stage
+ended at -3.5 ps once hold repair, legalization and the end of the
+incremental route (6,210 nets rerouted) had followed:
+
+.. code-block:: text
+
+   setup repaired         setup WNS    35.1  TNS       0.0  hold WNS     1.5  TNS       0.0  SS hold     9.7
+   hold repaired          threshold share SLVT 0.83%  LVT 46.29%  RVT 52.88% of 63352 cells
+   global route repaired  setup WNS    -3.5  TNS     -19.0  hold WNS     9.6  TNS       0.0  SS hold    19.8
+
+The 38.6 ps lost after the repair (16.7 ps in run 11) has not been traced,
+and the stage does not reach the detailed router with the margin. The SLVT
+share is reported at each stage that repairs, against the specification's
+32%.
 
 5 Clock tree spread
 -------------------

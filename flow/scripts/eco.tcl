@@ -105,6 +105,28 @@ if {$hold_wns < 0 || $slew_count || $cap_count} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+
+    # A new cell can take the router's access to a neighbour's pin, which
+    # stops the route with DRT-1231 on a net that kept its wires. The signal
+    # nets of cells within 1.5 um of a touched cell are rerouted as well.
+    set reach 1500
+    foreach inst $touched {
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} continue
+            if {[$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                dict set rewired [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $rewired {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
     puts "eco cells: [llength $touched] new or resized, [dict size $rewired] nets rerouted"
 
     # Without -allow_congestion the incremental route takes in every net that
@@ -118,11 +140,39 @@ if {$hold_wns < 0 || $slew_count || $cap_count} {
     }
     puts "eco route: $unrouted nets without wires"
 
-    detailed_route \
-        -output_drc            $out/eco_drc.rpt \
-        -drc_report_iter_step  5 \
-        -droute_end_iter       64 \
-        -verbose               1
+    # Should a pin still lack an access point, its net loses its wires too
+    # and the route starts again. The pins are read from the stage's log.
+    set log_file $build/5_3_eco.log
+    set handled {}
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {
+            detailed_route \
+                -output_drc            $out/eco_drc.rpt \
+                -drc_report_iter_step  5 \
+                -droute_end_iter       64 \
+                -verbose               1
+        } message]} break
+        if {![string match "*DRT-1231*" $message] || $attempt >= 4 || ![file exists $log_file]} {
+            error $message
+        }
+        set log [open $log_file]
+        set text [read $log]
+        close $log
+        set added 0
+        foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            if {$pin in $handled} continue
+            lappend handled $pin
+            set split [string last / $pin]
+            set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} { error "eco route: no instance for pin $pin" }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "eco route: wires of [$net getName] taken off for $pin"
+            incr added
+        }
+        if {!$added} { error $message }
+    }
 
     set markers [route_markers $out/eco_drc.rpt]
     puts "eco router markers: $markers"
