@@ -181,10 +181,29 @@ share is reported at each stage that repairs, against the specification's
 5 Clock tree spread
 -------------------
 
-The tree stage was run once more on run 11's stitched database with
-``-balance_levels``, which keeps the number of levels equal across clock
-gates. Every figure came out as without it (clk at SS: mean 295.5 ps,
-registers 263.0 to 326.8 ps, skew 34.5 ps before the axil_clk chain), so
-the levels were already equal and the spread lies in the wire and buffer
-delays above the leaves. The spread of leaf inputs has no target in the
-specification yet and is not balanced. This is the first of three attempts.
+Three attempts were judged at the tree stage on run 12's tree database,
+with the estimate that the tree stage uses (clk at SS: mean 295.5 ps,
+registers 263.0 to 326.8 ps, leaf inputs 149.6 to 291.4 ps over 684
+leaves).
+
+.. table:: Attempts on the clk tree spread at SS
+
+   ==========================================  ===============  ==================
+   Attempt                                     Leaf inputs, ps  Registers, ps
+   ==========================================  ===============  ==================
+   none (run 12 tree)                          149.6 to 291.4   263.0 to 326.8
+   tree builder with ``-balance_levels``       unchanged        263.0 to 326.8
+   BUFx4 ahead of leaves 12 ps under the       228.4 to 432.0   350.3 to 491.2
+   75th percentile, four rounds
+   the same, leaves that drive no buffer,      206.7 to 337.7   258.6 to 397.0
+   three rounds
+   ==========================================  ===============  ==================
+
+``-balance_levels`` changed no figure, so the levels across the clock gates
+were already equal. Padding early leaves moved the latest registers later
+by more than the earliest: in the first padding attempt some padded buffers
+also drove buffers further down, so their delay reached other leaves, and in
+the second the latest registers still moved by 70 ps, which has not been
+explained. Setup and hold at the tree stage got worse with every round.
+None of the three is kept, the spread of leaf inputs has no target in the
+specification, and the item stays open with run 12's figures.

@@ -44,6 +44,52 @@ report_vt_share "swapped"
 report_slack "swapped"
 
 # ----------------------------------------------------------------------------
+# Slew swaps
+# ----------------------------------------------------------------------------
+
+# A pin over the slew limit gets the driver of its net one threshold step
+# faster, which sharpens the edge without a new cell or wire.
+proc slew_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 2 }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc slew_swaps {{rounds 4}} {
+    set swapped 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins [slew_violators]
+        if {![llength $pins]} break
+        set drivers [dict create]
+        foreach name $pins {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} { error "slew swaps: no pin $name" }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $cell] $cell
+            }
+        }
+        set count 0
+        dict for {name cell} $drivers {
+            set target [faster [get_property $cell ref_name]]
+            if {$target ne "" && [swap_cell $cell $target]} { incr count }
+        }
+        incr swapped $count
+        puts "slew swaps round $round: [llength $pins] pins over the limit, $count drivers faster"
+        if {!$count} break
+    }
+    return $swapped
+}
+
+puts "eco slew swaps: [slew_swaps]"
+report_slack "slew swapped"
+
+# ----------------------------------------------------------------------------
 # Hold and slew cells
 # ----------------------------------------------------------------------------
 
