@@ -185,51 +185,54 @@ if {$hold_wns < 0 || $slew_count || $cap_count} {
     # Without -allow_congestion the incremental route takes in every net that
     # crosses a gcell over capacity and clears its wires as well.
     global_route -end_incremental -allow_congestion
-
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
-        if {[$net getWire] eq "NULL"} { incr unrouted }
-    }
-    puts "eco route: $unrouted nets without wires"
-
-    # Should a pin still lack an access point, its net loses its wires too
-    # and the route starts again. The pins are read from the stage's log.
-    set log_file $build/5_3_eco.log
-    set handled {}
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {
-            detailed_route \
-                -output_drc            $out/eco_drc.rpt \
-                -drc_report_iter_step  5 \
-                -droute_end_iter       64 \
-                -verbose               1
-        } message]} break
-        if {![string match "*DRT-1231*" $message] || $attempt >= 4 || ![file exists $log_file]} {
-            error $message
+    if {![llength $touched]} {
+        puts "eco route: no cell changed, no route"
+    } else {
+        set unrouted 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
+            if {[$net getWire] eq "NULL"} { incr unrouted }
         }
-        set log [open $log_file]
-        set text [read $log]
-        close $log
-        set added 0
-        foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-            if {$pin in $handled} continue
-            lappend handled $pin
-            set split [string last / $pin]
-            set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} { error "eco route: no instance for pin $pin" }
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            puts "eco route: wires of [$net getName] taken off for $pin"
-            incr added
-        }
-        if {!$added} { error $message }
-    }
+        puts "eco route: $unrouted nets without wires"
 
-    set markers [route_markers $out/eco_drc.rpt]
-    puts "eco router markers: $markers"
-    if {$markers} { error "$markers router markers after the eco route" }
+        # Should a pin still lack an access point, its net loses its wires too
+        # and the route starts again. The pins are read from the stage's log.
+        set log_file $build/5_3_eco.log
+        set handled {}
+        for {set attempt 1} {1} {incr attempt} {
+            if {![catch {
+                detailed_route \
+                    -output_drc            $out/eco_drc.rpt \
+                    -drc_report_iter_step  5 \
+                    -droute_end_iter       64 \
+                    -verbose               1
+            } message]} break
+            if {![string match "*DRT-1231*" $message] || $attempt >= 4 || ![file exists $log_file]} {
+                error $message
+            }
+            set log [open $log_file]
+            set text [read $log]
+            close $log
+            set added 0
+            foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+                if {$pin in $handled} continue
+                lappend handled $pin
+                set split [string last / $pin]
+                set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+                if {$inst eq "NULL"} { error "eco route: no instance for pin $pin" }
+                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+                puts "eco route: wires of [$net getName] taken off for $pin"
+                incr added
+            }
+            if {!$added} { error $message }
+        }
+
+        set markers [route_markers $out/eco_drc.rpt]
+        puts "eco router markers: $markers"
+        if {$markers} { error "$markers router markers after the eco route" }
+    }
 }
 
 save_stage 5_3_eco.odb
