@@ -207,3 +207,53 @@ the second the latest registers still moved by 70 ps, which has not been
 explained. Setup and hold at the tree stage got worse with every round.
 None of the three is kept, the spread of leaf inputs has no target in the
 specification, and the item stays open with run 12's figures.
+
+6 Run 12
+--------
+
+Run 12 is ``make signoff THREADS=8`` (routing stages at 12 threads) from a
+clean checkout with an empty build folder. It was started at commit 0c54745
+and continued from its last saved stage four times, each after a commit
+that changed only the stage that had failed or was about to run: global
+route at 4871fe3 (before the tree stage began; clocks.tcl, global_route.tcl
+and eco.tcl), global route at 942b927 and 4b37683 (global_route.tcl), and
+the ECO stage at 3d28764, fce4711, 544c09a and 4123101 (eco.tcl). Every
+stage's inputs are those of commit 4123101, so a clean run of that commit
+repeats it; that repeat has not been run.
+
+.. table:: Run 12 by stage (setup at SS, hold at FF and SS, 5% OCV)
+
+   =====================  ==========  ==========  ==========  ========
+   Stage                  Setup WNS   Setup TNS   Hold WNS    SS hold
+   =====================  ==========  ==========  ==========  ========
+   tree repaired          -1.5 ps     -2.0 ps     +8.1 ps     +14.9 ps
+   global route           -23.7 ps    -1,548.4    +1.5 ps     +9.7 ps
+   global route repaired  -3.5 ps     -19.0 ps    +9.6 ps     +19.8 ps
+   routed, extracted      -2.5 ps     -2.5 ps     +2.3 ps     +6.9 ps
+   after ECO swaps        +6.0 ps     0           +6.0 ps     +13.1 ps
+   shift mode, final      met         0           +4.2 ps     +18.5 ps
+   =====================  ==========  ==========  ==========  ========
+
+Global route left no gcell over capacity. The detailed route ended at 0
+markers after 9 iterations in 25.7 minutes (peak 23.7 GB in the router's
+log), against 12 iterations, 106 minutes and 34 markers in run 11:
+
+.. code-block:: text
+
+   iteration  0  23,571   3  202   6  9
+   iteration  1   4,778   4   21   7  9
+   iteration  2   3,402   5   10   8  0
+
+From global route to the extracted routes setup moved by +1.0 ps and hold
+at FF by -7.3 ps, within the margins of section 3. The ECO stage swapped
+20 cells faster for setup and 1 slower for hold.
+
+Its first two runs stopped. Slew on the scan enable tree was over the limit
+on 22 SE pins (327.3 ps at most against 320 ps), already at global route,
+and the stage added one buffer. Its route first stopped at once with
+DRT-1231 on an SE pin whose net had kept its wires; with the neighbours'
+nets rewired and the pin's net taken off on the retry, it rerouted 148 nets
+and stalled at 180 markers (546, 226, 206, then 180 for seven iterations),
+and stage_run stopped it. Two driver swaps then brought the pins to 19.
+Since scan_en is constant in both modes, the stage now decides on cells
+with the case held, and made none; the 19 pins are listed as open below.

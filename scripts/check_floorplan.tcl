@@ -145,7 +145,9 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 
 # Every input that drives logic meets only buffers, and every output is
-# driven by one. The clock ports feed their trees and are judged there.
+# driven by one. Hold repair may turn a port buffer into a delay buffer (HB),
+# which is a buffer as well. The clock ports feed their trees and are judged
+# there.
 set unbuffered {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -154,13 +156,36 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         set wanted [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-        if {$wanted && ![string match BUF* [$master getName]]} {
+        if {$wanted && ![regexp {^(BUF|HB)[0-9]} [$master getName]]} {
             lappend unbuffered "[$bterm getName] ([$master getName])"
         }
     }
 }
 puts "ports without a buffer: [llength $unbuffered]"
 expect {![llength $unbuffered]} "[llength $unbuffered] ports meet logic without a buffer: [lrange $unbuffered 0 7]"
+
+# ----------------------------------------------------------------------------
+# Cell orientation
+# ----------------------------------------------------------------------------
+
+# A cell that is not flipped with its row has its rails on the wrong supply.
+set row_orient [dict create]
+foreach row [$block getRows] { dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient] }
+set misoriented {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set y [lindex [$inst getLocation] 1]
+    set orient [$inst getOrient]
+    if {![dict exists $row_orient $y]} {
+        lappend misoriented "[$inst getName] (off the rows)"
+        continue
+    }
+    set wanted [dict get $row_orient $y]
+    if {$wanted eq "R0" && $orient in {R0 MY} || $wanted eq "MX" && $orient in {MX R180}} continue
+    lappend misoriented "[$inst getName] ($orient in a $wanted row)"
+}
+puts "cells not oriented with their row: [llength $misoriented]"
+expect {![llength $misoriented]} "[llength $misoriented] cells not oriented with their row: [lrange $misoriented 0 4]"
 
 # ----------------------------------------------------------------------------
 # Routing layers

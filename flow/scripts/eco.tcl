@@ -11,7 +11,9 @@ set out $build/report
 file mkdir $out
 set block [ord::get_db_block]
 
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+# Sign-off read input port paths 10 ps below this stage's own figure in
+# one run (-4.5 against +6.0 ps), so setup is swapped to 15 ps.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 15}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
 # ----------------------------------------------------------------------------

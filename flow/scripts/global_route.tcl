@@ -40,6 +40,26 @@ report_vt_share "global route"
 # Repair on the routes
 # ----------------------------------------------------------------------------
 
+# The incremental legalization leaves the repair's new cells as created,
+# unflipped in flipped rows, so that their rails meet the wrong supply
+# (30 cells in one run). Each is turned to its row's orientation.
+proc turn_to_rows {} {
+    set rows [dict create]
+    foreach row [[ord::get_db_block] getRows] { dict set rows [lindex [$row getOrigin] 1] [$row getOrient] }
+    set turned 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+        set y [lindex [$inst getLocation] 1]
+        if {![dict exists $rows $y]} continue
+        set wanted [dict get $rows $y]
+        set orient [$inst getOrient]
+        if {$wanted eq "R0" && $orient in {R0 MY} || $wanted eq "MX" && $orient in {MX R180}} continue
+        $inst setOrient [expr {$wanted eq "MX" ? "MX" : "R0"}]
+        incr turned
+    }
+    puts "cells turned to their row's orientation: $turned"
+}
+
 # Only the nets that the repair touches are routed again. A full second
 # global route in an earlier run took setup from +10.3 to -55.3 ps and hold
 # from +5.0 to -10.4 ps, because it threw away the routes that the repair
@@ -72,6 +92,8 @@ repair_design -slew_margin 20 -cap_margin 20
 # A full legalization here moved cells by 12,700 um in all, and 24,800 nets
 # were routed again. Only the new and resized cells are placed.
 detailed_placement -incremental
+
+turn_to_rows
 check_placement -verbose
 
 # The incremental route can leave a few gcells of M2 over capacity where
@@ -83,6 +105,19 @@ global_route -end_incremental \
     -verbose
 
 estimate_parasitics -global_routing
+
+# Nets rerouted at the end of the incremental route can come out longer than
+# the repair judged them: 22 SE pins of the scan enable tree read 327 ps in
+# one run. Slew is repaired again on the final routes while any pin is over.
+for {set round 1} {$round <= 2 && [sta::max_slew_violation_count]} {incr round} {
+    puts "slew round $round: [sta::max_slew_violation_count] pins over the limit"
+    global_route -start_incremental
+    repair_design -slew_margin 30 -cap_margin 20
+    detailed_placement -incremental
+    turn_to_rows
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
 report_insertion_delays {ss ff}
 report_slack "global route repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
