@@ -255,5 +255,42 @@ DRT-1231 on an SE pin whose net had kept its wires; with the neighbours'
 nets rewired and the pin's net taken off on the retry, it rerouted 148 nets
 and stalled at 180 markers (546, 226, 206, then 180 for seven iterations),
 and stage_run stopped it. Two driver swaps then brought the pins to 19.
-Since scan_en is constant in both modes, the stage now decides on cells
-with the case held, and made none; the 19 pins are listed as open below.
+Since scan_en is constant in both modes, the stage then decided on cells
+with the case held; repair_design, which skips a net held by case
+analysis, added none, and the stage saved the layout without a route.
+
+The sign-off of run 12 (signoff 1.6d) ended with five groups failing:
+
+.. code-block:: text
+
+   FAIL  grid         fail connected/VDD: 60 pins and shapes are cut off: u_sample_input/hold8735/VDD, ...
+   FAIL  electrical   fail slew/func/FF: 19 pins over; worst ...g_entry[0].value[23]$_SDFF_PP0_/SE 0.3382 ns (at most 0.32)
+                      fail pending/port_buffers: nothing fails under the pending row
+   FAIL  slack        fail setup/func/SS: -0.004495 ns, s_axis_smp_tdata[16] to u_sample_input/input_data[16]$_DFFE_PP_/D; 18 of 15272 endpoints miss
+                      fail pending/hold/*: nothing fails under the pending row
+   FAIL  lvs          fail shorts: 2 shorts: VDD to VSS
+
+Hold passed in both modes at every corner (worst +9.1 ps at FF), and so did
+the port buffers, the two classes that run 7 missed. The new failures have
+three causes:
+
+- Thirty cells that global route had added (hold, slew and wire buffers)
+  stood unflipped in flipped rows, so their rails met the other supply.
+  ``detailed_placement -incremental`` had legalized them without turning
+  them. That is the grid and the LVS failure. The stage now turns every
+  cell to its row's orientation after each incremental legalization, and
+  the floorplan check fails on a cell that is not (30 on run 12's final
+  layout: ``FAIL 30 cells not oriented with their row``).
+- The 19 SE pins are those of the ECO stage. The sign-off reads them at FF
+  in both modes, at 338.2 ps. Global route now repairs slew again on its
+  final routes, with a 30 ps margin, while a pin is over the limit.
+- The 18 setup misses are input ports of the sample interface. Their paths
+  carry a hold buffer of 109.5 ps at SS from the port hold margin, and the
+  sign-off read them 10 ps below the ECO stage (-4.5 against +6.0 ps). The
+  input delays count from a register near the mean clock arrival, chosen
+  in each session, and the sign-off times one corner a session where the
+  ECO stage loads two. The ECO stage now swaps setup to 15 ps.
+
+The floorplan check also failed on 12 scan_in ports whose buffer hold repair
+had turned into a delay buffer (HB4xp67). The sign-off counts those as port
+buffers, and the check now does too.

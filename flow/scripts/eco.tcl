@@ -31,6 +31,33 @@ report_insertion_delays {ss ff}
 report_slack "routed"
 
 # ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# The specification limits clock pin slew to 60 ps at TT. Run 12's sign-off
+# found two pins at 61.1 ps, which this stage read at 86.1 ps at SS, and the
+# next pins, under the limit at TT, at 85.1 ps. Leaves that drive a pin over
+# 80 ps at SS go one threshold step faster.
+set clock_slew_limit 80.0
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || [get_property $pin slew_max] <= $clock_slew_limit} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set leaf [get_cells -of_objects $driver]
+        dict set leaves [get_full_name $leaf] $leaf
+    }
+}
+set swapped_leaves 0
+dict for {name leaf} $leaves {
+    set target [faster [get_property $leaf ref_name]]
+    if {$target ne "" && [swap_cell $leaf $target]} { incr swapped_leaves }
+}
+puts "clock leaves faster for pin slew over $clock_slew_limit ps at SS: $swapped_leaves"
+report_insertion_delays {ss ff}
+
+# ----------------------------------------------------------------------------
 # Threshold swaps
 # ----------------------------------------------------------------------------
 
