@@ -49,12 +49,15 @@ proc turn_to_rows {} {
     set turned 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
-        set y [lindex [$inst getLocation] 1]
+        set location [$inst getLocation]
+        set y [lindex $location 1]
         if {![dict exists $rows $y]} continue
         set wanted [dict get $rows $y]
         set orient [$inst getOrient]
         if {$wanted eq "R0" && $orient in {R0 MY} || $wanted eq "MX" && $orient in {MX R180}} continue
+        # The turn keeps the origin, so the cell is put back on its site.
         $inst setOrient [expr {$wanted eq "MX" ? "MX" : "R0"}]
+        $inst setLocation {*}$location
         incr turned
     }
     puts "cells turned to their row's orientation: $turned"
