@@ -294,3 +294,34 @@ three causes:
 The floorplan check also failed on 12 scan_in ports whose buffer hold repair
 had turned into a delay buffer (HB4xp67). The sign-off counts those as port
 buffers, and the check now does too.
+
+7 Run time
+----------
+
+Every stage now writes its minutes and peak memory to stage_times.csv in
+the build folder. Run 12's stages, without the stopped attempts:
+
+.. table:: Run 12 stage times, 8 threads (routing stages 12)
+
+   ====================================  =======  =========
+   Stage                                 Minutes  Peak, GB
+   ====================================  =======  =========
+   synthesis                             2.4      0.4
+   scan, floorplan, pins, macros, taps   0.7      0.7
+   power grid                            0.9      1.2
+   regions, placement, repair            8.5      0.9
+   stitching                             0.6      0.9
+   trees, tree repair, shift hold        5.1      1.5
+   global route                          7.4      2.2
+   detailed route (12 threads)           28.4     23.1
+   extraction and ECO (no route)         2.7      2.4
+   fill and shift report                 3.7      2.4
+   sign-off (its own figure)             11.8     not read
+   ====================================  =======  =========
+
+The detailed router peaked at 23.7 GB at 12 threads against 23.3 GB at 8,
+so its memory is almost all the design's, and 12 threads leave 24 GB free
+on the 47 GB machine. The stages to the sign-off took about 61 minutes and
+the whole run about 80, where run 11 took 106 minutes in its detailed route
+alone. The GDS, the layout picture and the own checks on the final layout
+are not timed by stage_run.

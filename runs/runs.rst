@@ -37,7 +37,11 @@ S3     LVT RVT SLVT    synth    not run   not run     not run   none      none  
 11     LVT RVT         cts      -1.5      -2.0        +8.1      none      none       not run     not run
 11     LVT RVT         groute   -6.6      -40.6       +11.1     1         not run    not run     not run
 11     LVT RVT         routed   -20.9     -224.8      -6.7      1         37         not run     not run
-11     LVT RVT         eco      +5.8      0           -6.7      1         running    not run     not run
+11     LVT RVT         eco      +5.8      0           -6.7      1         stopped    not run     not run
+12     LVT RVT         cts      -1.5      -2.0        +8.1      none      none       not run     not run
+12     LVT RVT         groute   -3.5      -19.0       +9.6      0         not run    not run     not run
+12     LVT RVT         routed   -2.5      -2.5        +2.3      0         0          not run     not run
+12     LVT RVT         eco      +6.0      0           +6.0      0         0          not run     7.56
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -53,4 +57,6 @@ sign-off's cell area without fill and taps. Runs 8 to 11 are described in
 the record Runs 8 to 11: closure of hold, slew, port buffers and setup.
 Runs 8 and 9 were trials judged at global route, run 10 was stopped at the
 start of its detailed route, and run 11 is the closure run from a clean
-checkout. Rows from the tree on give hold at FF.
+checkout. Rows from the tree on give hold at FF. Run 12, the first with the
+routing fixes of the record Run 12: routing to 0 markers and the route
+shift, is described there with its sign-off.

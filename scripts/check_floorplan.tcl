@@ -156,7 +156,7 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         set wanted [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-        if {$wanted && ![regexp {^(BUF|HB)[0-9]} [$master getName]]} {
+        if {$wanted && ![regexp {^(BUFx|HB[0-9])} [$master getName]]} {
             lappend unbuffered "[$bterm getName] ([$master getName])"
         }
     }
