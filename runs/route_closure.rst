@@ -325,3 +325,46 @@ on the 47 GB machine. The stages to the sign-off took about 61 minutes and
 the whole run about 80, where run 11 took 106 minutes in its detailed route
 alone. The GDS, the layout picture and the own checks on the final layout
 are not timed by stage_run.
+
+8 Run 13: sign-off
+------------------
+
+Run 13 continued run 12's build folder from its tree database at commit
+1d3bc74 (global route with the orientation and slew fixes, the ECO stage
+with the clock leaf and 15 ps setup swaps), at the same thread counts. The
+stages before global route have the same inputs in both commits, so a clean
+run of 1d3bc74 repeats it; that repeat has not been run.
+
+.. table:: Run 13 by stage (setup at SS, hold at FF and SS)
+
+   =====================  ==========  ==========  ==========  ========
+   Stage                  Setup WNS   Setup TNS   Hold WNS    SS hold
+   =====================  ==========  ==========  ==========  ========
+   global route repaired  -3.5 ps     -16.4 ps    +4.0 ps     +13.3 ps
+   routed, extracted      -5.4 ps     -5.4 ps     +0.5 ps     +6.6 ps
+   after ECO swaps        +15.2 ps    0           +0.5 ps     +6.6 ps
+   sign-off, func mode    +3.9 ps     0           +0.5 ps     +6.6 ps
+   =====================  ==========  ==========  ==========  ========
+
+Global route turned 30 cells to their rows and repaired slew in two more
+rounds (16 pins, then 2). The detailed route ended at 0 markers after 8
+iterations in 29.6 minutes (peak 22.9 GB). The ECO stage made one clock
+leaf faster, swapped 163 cells for setup and 1 for hold, and added no cell.
+Its own checks on the final layout passed: scan shift (16 chains, 7,409
+flops, 0 mismatches), four-state simulation of RTL and netlist, read spans
+(3,112 paths, worst 7.56 um), SLVT share (0.99% of 63,787 cells), outline
+and orientation, clock insertion (axil_clk +8.4 ps from clk at SS, +4.8 ps
+at FF) and latencies.
+
+The sign-off passed every check but the record, whose figures had moved
+from run 7, and the three pending rows, under which nothing failed any
+more. With the pending list empty and ``signoff run --record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS lauter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst paths are in run13_paths.txt. Hold at FF passes by 0.5 ps, on
+weight loads inside combining lane 1; setup at SS by 3.9 ps on input ports
+of the sample interface. The GR-to-routed shift and the leaf spread still
+bound both, and the clock tree spread (section 5) is open.

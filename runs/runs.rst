@@ -42,6 +42,10 @@ S3     LVT RVT SLVT    synth    not run   not run     not run   none      none  
 12     LVT RVT         groute   -3.5      -19.0       +9.6      0         not run    not run     not run
 12     LVT RVT         routed   -2.5      -2.5        +2.3      0         0          not run     not run
 12     LVT RVT         eco      +6.0      0           +6.0      0         0          not run     7.56
+13     LVT RVT         groute   -3.5      -16.4       +4.0      0         not run    not run     not run
+13     LVT RVT         routed   -5.4      -5.4        +0.5      0         0          not run     not run
+13     LVT RVT         eco      +15.2     0           +0.5      0         0          8,897       7.56
+13     LVT RVT         signoff  +3.9      0           +0.5      0         0          8,897       7.56
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
