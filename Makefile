@@ -46,7 +46,7 @@ TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: router_watch route_shift all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
+.PHONY: router_watch route_shift eco_trial_pins eco_trial_check eco_trial_reload eco_trial_inprocess all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
 
 all: report
 
@@ -81,7 +81,7 @@ $(BUILD)/stamps/stitch.md5: $(BUILD)/3_4_detail_place.odb FORCE
 	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/chains.tcl $(TCL)/stitch.tcl)
 
 $(BUILD)/stamps/cts.md5: $(BUILD)/4_1_stitch.odb FORCE
-	$(call stamp,$< $(SDC) $(SHIFT) $(TCL)/open.tcl $(TCL)/chains.tcl $(TCL)/clocks.tcl $(TCL)/cts.tcl $(TCL)/cts_repair.tcl $(TCL)/shift_hold.tcl)
+	$(call stamp,$< $(SDC) $(SHIFT) $(TCL)/open.tcl $(TCL)/chains.tcl $(TCL)/clocks.tcl $(TCL)/cts.tcl $(TCL)/tree_balance.tcl $(TCL)/cts_repair.tcl $(TCL)/shift_hold.tcl)
 
 $(BUILD)/stamps/groute.md5: $(BUILD)/4_4_shift_hold.odb FORCE
 	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/global_route.tcl)
@@ -208,6 +208,31 @@ route_shift: $(BUILD)/5_3_eco.odb
 	cd $(BUILD) && SHIFT_DB=5_2_detail_route.odb SHIFT_SPEF=5_2_detail_route.spef SHIFT_OUT=report/shift_routed.txt \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/route_shift.tcl > 5_6_shift_routed.log 2>&1
 	scripts/route_shift $(BUILD)/report/shift_global.txt $(BUILD)/report/shift_routed.txt | tee $(BUILD)/report/route_shift.txt
+
+# A few delay buffers routed on the routed database, apart from the flow, in
+# a folder of its own: the router's checker on the reloaded database, the
+# route in a new session, and the route in the session of the first route.
+ECO_TRIAL         = $(BUILD)/../eco_trial
+ECO_TRIAL_THREADS ?= 6
+ECO_TRIAL_COUNT   ?= 3
+eco_trial_run = cd $(ECO_TRIAL) && BUILD=$(ECO_TRIAL) ECO_TRIAL_MODE=$(1) ECO_TRIAL_PINS=$(ECO_TRIAL)/pins.txt \
+    ECO_TRIAL_COUNT=$(ECO_TRIAL_COUNT) $(PROJECT)/scripts/stage_run --times $(ECO_TRIAL)/stage_times.csv \
+    --log $(ECO_TRIAL)/eco_trial_$(1).log --threads $(ECO_TRIAL_THREADS) $(2) -- \
+    $(OPENROAD) -exit -no_init -threads $(ECO_TRIAL_THREADS) $(TCL)/eco_trial.tcl
+
+eco_trial_pins: $(BUILD)/5_3_eco.odb
+	mkdir -p $(ECO_TRIAL)
+	cp $(BUILD)/5_1_global_route.odb $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.spef $(ECO_TRIAL)/
+	$(call eco_trial_run,pins)
+
+eco_trial_check: eco_trial_pins
+	$(call eco_trial_run,check)
+
+eco_trial_reload: eco_trial_pins
+	$(call eco_trial_run,reload,--watch-router $(ROUTER_PATIENCE))
+
+eco_trial_inprocess: eco_trial_pins
+	$(call eco_trial_run,inprocess,--watch-router $(ROUTER_PATIENCE))
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -71,6 +71,15 @@ clk. The chip must keep that window. The axil_clk tree is built to the insertion
 tree, so that the registers see the relation that the pins have. The mean insertion delays of the
 two trees at their registers must lie within 30 ps of each other at SS and at FF.
 
+Every clk register must arrive within 29.9 ps of the mean register arrival at SS, on the clock tree
+stage's estimate. The port budgets count from that mean, and the sign-off keeps each register on a
+port path within 5% of the period (44.4 ps) of it. From the tree stage's estimate to the extracted
+routes the spread grew by 14.5 ps in one run (record Run 12: routing to 0 markers and the route
+shift, section 3), so a register within 44.4 - 14.5 = 29.9 ps of the mean at the tree stage can carry a
+port path at sign-off. The bound is on the registers and not on the inputs of the leaf buffers,
+because the tree builder gives a heavily loaded leaf an earlier input than a light one, and the
+paths see only the registers. It is judged at the tree stage, before a route is spent on the tree.
+
 2.2 Resets
 ==========
 

@@ -5,7 +5,7 @@
 
 ODB ?= $(BUILD)/3_4_detail_place.odb
 
-.PHONY: fourstate fourstate_netlist latency vt_share checks final_checks scan_shift fourstate_final span_final span_damaged vt_final outline_final clock_insertion
+.PHONY: clock_spread fourstate fourstate_netlist latency vt_share checks final_checks scan_shift fourstate_final span_final span_damaged vt_final outline_final clock_insertion
 
 checks: fourstate fourstate_netlist latency vt_share
 
@@ -37,7 +37,7 @@ vt_share: $(ODB)
 # Final layout
 # ----------------------------------------------------------------------------
 
-final_checks: scan_shift fourstate_final span_final vt_final outline_final clock_insertion latency fourstate
+final_checks: scan_shift fourstate_final span_final vt_final outline_final clock_insertion clock_spread latency fourstate
 
 scan_shift: $(BUILD)/final.odb
 	FLOW_HOME=$(FLOW_HOME) $(PROJECT)/scripts/scan_shift_sim $(BUILD)/final.v $(BUILD)
@@ -69,3 +69,11 @@ outline_final: $(BUILD)/final.odb
 clock_insertion: $(BUILD)/final.odb
 	cd $(BUILD) && CLOCK_CORNER=SS $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT)/scripts/clock_insertion.tcl
 	cd $(BUILD) && CLOCK_CORNER=FF $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT)/scripts/clock_insertion.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree spread
+# ----------------------------------------------------------------------------
+
+# Judged on the clock tree stage's estimate, before a route is spent.
+clock_spread: $(BUILD)/4_4_shift_hold.odb
+	cd $(BUILD) && CLOCK_DB=4_2_cts.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT)/scripts/clock_spread.tcl
