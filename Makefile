@@ -46,7 +46,7 @@ TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: router_watch route_shift eco_trial_pins eco_trial_check eco_trial_reload eco_trial_inprocess all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
+.PHONY: groute_trace router_watch route_shift eco_trial_pins eco_trial_check eco_trial_reload eco_trial_inprocess all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
 
 all: report
 
@@ -208,6 +208,10 @@ route_shift: $(BUILD)/5_3_eco.odb
 	cd $(BUILD) && SHIFT_DB=5_2_detail_route.odb SHIFT_SPEF=5_2_detail_route.spef SHIFT_OUT=report/shift_routed.txt \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/route_shift.tcl > 5_6_shift_routed.log 2>&1
 	scripts/route_shift $(BUILD)/report/shift_global.txt $(BUILD)/report/shift_routed.txt | tee $(BUILD)/report/route_shift.txt
+
+# The global route stage with its slack after each step, apart from the flow
+groute_trace: $(BUILD)/4_4_shift_hold.odb
+	scripts/groute_trace $< $(BUILD)/../groute_trace $(THREADS)
 
 # A few delay buffers routed on the routed database, apart from the flow, in
 # a folder of its own: the router's checker on the reloaded database, the

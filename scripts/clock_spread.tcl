@@ -2,11 +2,6 @@
 # clock_spread.tcl
 # Spread of the clk tree's register arrivals and leaf inputs
 # ----------------------------------------------------------------------------
-#
-# The specification (section 2.1, Clocks) bounds the clk register
-# arrivals at SS to 29.9 ps either side of their mean on the clock tree
-# stage's estimate. The leaf inputs are reported beside them, by kind of
-# leaf, since the tree builder offsets a leaf's input against its own delay.
 
 source [file dirname [info script]]/../flow/scripts/open.tcl
 source [file dirname [info script]]/../flow/scripts/clocks.tcl
@@ -14,6 +9,7 @@ source [file dirname [info script]]/../flow/scripts/chains.tcl
 
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "4_2_cts.odb"}]
 set spef     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+# Plan, section 2.1
 set limit    29.9
 
 proc fail {message} {

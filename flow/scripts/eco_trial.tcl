@@ -2,24 +2,13 @@
 # eco_trial.tcl
 # Route of a few added cells on a routed database, apart from the flow
 # ----------------------------------------------------------------------------
-#
-# ECO_TRIAL_MODE
-#   pins       write the data pins of the ECO_TRIAL_COUNT worst hold endpoints
-#              at FF, on the extracted routes, to ECO_TRIAL_PINS
-#   check      read the routed database into a new session and run the
-#              router's own checker on it, without any change
-#   reload     read the routed database into a new session, add the cells,
-#              and route again
-#   inprocess  route the global-route database as the route stage does, then
-#              add the cells and route again in the same session
-#
-# The cells are delay buffers ahead of the hold endpoints listed in
-# ECO_TRIAL_PINS (one pin a line), so that both modes change the same nets.
-# The trial writes nothing that the flow reads: its databases stay in its
-# own build folder.
 
 source [file dirname [info script]]/open.tcl
 
+# The trial writes nothing that the flow reads. Modes: pins (worst hold
+# endpoints at FF), check (the router's checker on the reloaded database),
+# reload (cells routed in a new session) and inprocess (cells routed in the
+# session of the first route).
 set mode [expr {[info exists ::env(ECO_TRIAL_MODE)] ? $::env(ECO_TRIAL_MODE) : ""}]
 if {$mode ni {pins check reload inprocess}} { error "ECO_TRIAL_MODE must be pins, check, reload or inprocess, not '$mode'" }
 set out $build/report
