@@ -8,8 +8,8 @@ for one group of four antenna ports and applies them, giving the partial sums of
 instance and what it can rely on. Ports and registers are defined in the interface specification,
 and the behaviour behind them in the plan.
 
-The figures below come from run 7, the release run of the frozen RTL (record Run 7: release run
-of the frozen RTL), and each table names its run. Figures that depend on the SRAMs are estimates,
+The figures below come from run 14, a clean run of commit c184d42 (record Run 14: clean repeat of
+the closure flow), and each table names its run. Figures that depend on the SRAMs are estimates,
 because the SRAM model has a typical timing view only (section 7).
 
 --------
@@ -17,10 +17,10 @@ because the SRAM model has a typical timing view only (section 7).
 --------
 
 ``make views`` writes the hand-off views of the final layout into build/flow/views, in one
-OpenROAD session for each of FF, TT and SS. The views written from run 7's final database are
+OpenROAD session for each of FF, TT and SS. The views written from run 14's final database are
 listed below.
 
-.. table:: Hand-off views, run 7
+.. table:: Hand-off views, run 14
 
    ================  ==============================================================================
    File              Contents
@@ -62,16 +62,16 @@ attribute ``register_latency_mean`` (ps). The supplies are pg_pin groups.
 The models have three limits, which the chip must allow for:
 
 * A Liberty arc holds one clock-to-output delay, the late one. A hold check at an output through
-  the model is therefore optimistic by up to the spread of arrivals at that output, by up to
-  28.6 ps at SS and 15.7 ps at FF in run 7. At FF the block's own output hold slack is 6.7 ps
-  (s_axil_rdata[17]), where the model gives 11.1 ps. The chip must take output hold from the
-  sign-off figure.
+  the model is therefore optimistic by up to the spread of arrivals at that output. In run 14 the
+  models' output hold slacks exceed the flat block's by up to 30.1 ps at SS and 15.4 ps at FF. At
+  FF the block's own output hold slack is 27.0 ps (s_axil_bvalid), where the model gives 34.3 ps.
+  The chip must take output hold from the sign-off figure.
 * rst_n and axil_rst_n are bounded by a maximum delay that ignores the clock latency (section 5).
   Their arcs in the models are setup checks against the clock pin, which the chip must meet as
   synchronous inputs.
 * The chip's driver of a pin sees the pin's capacitance as one lumped load, where the block's
-  sign-off drove the routed port net. Port slacks through the models therefore differ from the
-  sign-off by up to 6.3 ps at SS.
+  sign-off drove the routed port net. Apart from output hold, port slacks through the models
+  therefore differ from the flat block's by up to 5.9 ps at SS in run 14.
 
 1.2 Read-back
 =============
@@ -86,28 +86,33 @@ that arrives early and late as they do in the flat block. The flat block is time
 lauter.spef and the same SDC, and its worst port slacks must equal the sign-off's within 1 ps. The
 test top must then give the flat block's setup and hold slack at every port within 8 ps, and a hold
 slack at an output no higher than the spread of arrivals there plus 8 ps. The 8 ps cover the lumped
-pin loads, which take up to 6.3 ps at SS. The reset inputs are left out of this comparison.
+pin loads of section 1.1. The reset inputs are left out of this comparison.
 
-The worst port slacks of run 7 are listed below, in ps. The sign-off's setup figure at SS is an
-internal path, so there the input figure is only bounded by it.
+On the views of run 14 every check of the read-back passed, for the files and both SDCs, the
+abstract, the GDS, the timing models at SS, TT and FF, and the timing netlist with its parasitics.
+At each corner the models give all 954 compared port slacks within the limits above.
 
-.. table:: Worst port slacks, functional mode, run 7
+The worst port slacks of run 14 are listed below, in ps. The sign-off's hold figure is an internal
+path at every corner (into a scan input of a weight file), so there the input figure is only
+bounded by it.
+
+.. table:: Worst port slacks, functional mode, run 14
 
    ======  ============  ========  ==========  =====
    Corner  Figure        Sign-off  Flat block  Model
    ======  ============  ========  ==========  =====
-   SS      input setup   8.6       15.7        14.0
-   SS      input hold    -12.7     -12.7       -9.4
-   SS      output setup  93.5      93.5        97.1
-   SS      output hold   77.7      77.7        86.9
-   TT      input setup   97.6      97.6        96.6
-   TT      input hold    -12.0     -12.0       -10.0
-   TT      output setup  148.7     148.7       151.0
-   TT      output hold   32.7      32.7        39.0
-   FF      input setup   138.8     138.8       138.8
-   FF      input hold    -16.6     -16.6       -15.9
-   FF      output setup  180.7     180.7       181.7
-   FF      output hold   6.7       6.7         11.1
+   SS      input setup   3.9       3.9         1.9
+   SS      input hold    6.6       27.7        30.9
+   SS      output setup  127.7     127.7       131.7
+   SS      output hold   82.7      82.7        90.9
+   TT      input setup   98.2      98.2        96.9
+   TT      input hold    4.1       17.2        19.0
+   TT      output setup  174.2     174.2       176.9
+   TT      output hold   55.2      55.2        60.9
+   FF      input setup   139.2     139.2       138.9
+   FF      input hold    0.5       9.7         10.3
+   FF      output setup  200.3     200.3       201.7
+   FF      output hold   27.0      27.0        34.3
    ======  ============  ========  ==========  =====
 
 ``make views_check_damaged`` runs each check once more on a damaged copy of its view and passes
@@ -134,15 +139,15 @@ around the block and reach its pins at the edges.
 
 The pins are placed by edge, following the data flow. They are on M4 on the west and east edges
 and on M5 on the north and south edges, at least 0.144 um (three routing tracks) apart, and in
-run 7 the pins of a group lie at that pitch with no gaps. An M4 pin is 0.084 um deep and
+run 14 the pins of a group lie at that pitch with no gaps. An M4 pin is 0.084 um deep and
 0.024 um wide, and an M5 pin 0.024 um wide and 0.084 um deep, each on the die edge. The tap stream
 takes the north edge up to 62% of the width (118.52 um), and the AXI4-Lite pins the rest.
 
-The pin groups of run 7 are listed below. Positions are pin centres along the edge, read from the
+The pin groups of run 14 are listed below. Positions are pin centres along the edge, read from the
 final DEF. The bits of a group are interleaved in the order the pin placer chose, and the position
 of a single pin is taken from the LEF.
 
-.. table:: Pin map, run 7
+.. table:: Pin map, run 14
 
    =====  =====  ========================================  ====  =====================
    Edge   Layer  Ports                                     Pins  Centres (um)
@@ -206,7 +211,7 @@ wiring to the adders and their setup, and the block uses 505.8 ps of the rest.
 
 There is no back-pressure. Each accepted sample beat gives one sum beat with m_axis_sum_tvalid high
 for one cycle, and the receiver samples it 16 cycles after the sample beat was accepted (bench
-figure of run 7, constant). Instances whose sample beats are accepted on the same edge
+figure of run 14, constant). Instances whose sample beats are accepted on the same edge
 give their sums on the same edge. Between beats m_axis_sum_tdata holds no defined value.
 
 ---------
@@ -234,26 +239,26 @@ chip's trees must hold the window over different routes.
 Each clock has a tree of its own inside the block. The axil_clk tree is delayed by a chain of
 buffers at its root to the insertion delay of the clk tree, so that the registers see the relation
 of the pins. The chip's tree must take each clock pin as a sink with the insertion delay below. The
-figures come from the project's clock insertion check on run 7's final layout and parasitics, and
+figures come from the project's clock insertion check on run 14's final layout and parasitics, and
 they leave out the pin window. The mean delays of the two trees must stay within 30 ps of each
 other.
 
-.. table:: Insertion delays, run 7
+.. table:: Insertion delays, run 14
 
    ======  ========  ================  ========  ================  ==========
    Corner  clk mean  clk registers     axil_clk  axil_clk          axil_clk
                                        mean      registers         minus clk
    ======  ========  ================  ========  ================  ==========
-   SS      283.1 ps  260.1 to 320.9    284.9 ps  283.4 to 285.9    +1.7 ps
-   FF      165.2 ps  146.4 to 200.6    163.6 ps  162.4 to 164.6    -1.7 ps
+   SS      274.5 ps  232.9 to 315.3    283.0 ps  282.2 to 283.7    +8.4 ps
+   FF      157.8 ps  136.6 to 180.4    162.6 ps  161.7 to 163.2    +4.8 ps
    ======  ========  ================  ========  ================  ==========
 
-The port registers of clk lie within 36.0 ps of the mean arrival at SS (limit 44.4 ps, run 7
-sign-off). The sign-off states the axil_clk arrival at SS as 314.9 ps, which is the tree's
-284.9 ps plus the 30 ps middle of the pin window. The timing models give each clock pin its shortest
+The port registers of clk lie within 18.7 ps of the mean arrival at SS (limit 44.4 ps, run 14
+sign-off). The sign-off states the axil_clk arrival at SS as 313.0 ps, which is the tree's
+283.0 ps plus the 30 ps middle of the pin window. The timing models give each clock pin its shortest
 and longest path to a register as min_clock_tree_path and max_clock_tree_path, and the mean as
 register_latency_mean. They are measured from the pin, without the driver, so the SS mean of clk
-is 254.7 ps against the 283.1 ps above.
+is 246.0 ps against the 274.5 ps above.
 
 ---------
 5 Resets
@@ -323,20 +328,20 @@ at 3 mW. Drops at the levels of a hierarchy add, and this limit is shared out be
 the chip. Fed over its M9 pins from ideal supplies, the drop of the block is given below, with the
 share that it leaves the chip from the supply to the block's pins.
 
-.. table:: Static IR drop, run 7
+.. table:: Static IR drop, run 14
 
    ====  ================  ==================  ============
    Rail  Block drop        Worst point (um)    Chip's share
    ====  ================  ==================  ============
-   VDD   1.18% (8.26 mV)   98.79, 123.39       0.82%
-   VSS   1.26% (8.81 mV)   96.63, 123.12       0.74%
+   VDD   1.27% (8.86 mV)   96.93, 124.47       0.73%
+   VSS   1.41% (9.88 mV)   98.74, 124.20       0.59%
    ====  ================  ==================  ============
 
 Both worst points lie at the north edge, in the channel between tap store SRAMs 2 and 3. The drop is
 an estimate, because the SRAMs are taken at 3 mW each and not at the power of real SRAMs.
 
-The block draws 66.2 mW at TT over one sustained symbol of the workload run (run 7 sign-off), of
-which the SRAMs take 30.8 mW from their abstract's Liberty, the clock 7.0 mW and leakage 0.70 mW.
+The block draws 65.0 mW at TT over one sustained symbol of the workload run (run 14 sign-off), of
+which the SRAMs take 30.8 mW from their abstract's Liberty, the clock 5.6 mW and leakage 0.70 mW.
 Note that this is 6.2 mW for each SRAM, about twice the 3 mW of the IR drop figure.
 
 --------
@@ -345,9 +350,9 @@ Note that this is 6.2 mW for each SRAM, about twice the 3 mW of the IR drop figu
 
 The block contains five SRAMs of 256 words by 64 bits. They are fakeram_256x64 abstracts of the
 ASAP7 platform, with a typical-only timing view and an empty layout, so the chip must replace them
-with real SRAMs before tape-out. Their placement in run 7 is given below.
+with real SRAMs before tape-out. Their placement in run 14 is given below.
 
-.. table:: SRAMs, run 7
+.. table:: SRAMs, run 14
 
    =============================  =================  =================  ===========
    Instance                       Use                Origin (um)        Orientation
@@ -384,10 +389,10 @@ Shift is timed at 100 MHz (10 ns) on both clocks, with the axil_clk window of se
 place and 3,000 ps outside on each port. No chain mixes clocks, so no lockup latch is needed. The
 reset synchronizers are left out of the chains.
 
-The chains of run 7 are given below. A chain inverts when its number of flops is odd, because the
+The chains of run 14 are given below. A chain inverts when its number of flops is odd, because the
 SDFH scan flops of ASAP7 have only an inverted output (QN).
 
-.. table:: Scan chains, run 7
+.. table:: Scan chains, run 14
 
    ==========================  ========  =========  =======
    Chains                      Clock     Flops      Inverts
@@ -398,17 +403,19 @@ SDFH scan flops of ASAP7 have only an inverted output (QN).
    all 16                                7,409
    ==========================  ========  =========  =======
 
-The scan shift simulation of run 7's final netlist shifted a random pattern through each chain
-with 0 mismatches. Shift setup has 6,478 ps of slack at SS. Hold from scan_in[5] is missed (section
-9).
+The scan shift simulation of run 14's final netlist shifted a random pattern through each chain
+with 0 mismatches. Shift setup has 6,287.7 ps of slack at SS. Shift hold is met at every corner,
+on the same thinnest path as in the functional mode (section 9).
 
 -----------------
 9 Sign-off status
 -----------------
 
-Run 7 is not signed off. Its sign-off ends OPEN, with hold missed by up to 16.6 ps at FF (scan_in[5]
-into an SI pin, 10 endpoints), 67 pins over the 320 ps slew limit at SS, and five input ports
-(s_axis_smp_tdata[10], [43] and [46], s_axis_smp_tvalid and s_axis_tap_tvalid) that meet logic
-without an input buffer. The SRAMs are abstracts (section 7). The views of section 1 are read
-back by ``make views_check`` (section 1.2). These items and their causes are kept in the project overview, section Open
-items.
+Run 14 is signed off. Its sign-off ends SIGNOFF PASS with 29 checks passed, and the pending list
+of the sign-off is empty. Its thinnest margins are a setup slack of +3.9 ps at SS, from
+s_axis_smp_tdata[122] into the sample input register, and a hold slack of +0.5 ps at FF into a scan
+input of a weight file. No pin is over the 320 ps slew limit, and every input port meets an input
+buffer before any logic. The SRAMs are abstracts (section 7), so every figure that rests on them is
+an estimate. The views of section 1 were built from run 14's final layout and pass the read-back of
+``make views_check`` (section 1.2). The open items and their causes are kept in the project
+overview, section Open items.

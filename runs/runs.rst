@@ -46,6 +46,11 @@ S3     LVT RVT SLVT    synth    not run   not run     not run   none      none  
 13     LVT RVT         routed   -5.4      -5.4        +0.5      0         0          not run     not run
 13     LVT RVT         eco      +15.2     0           +0.5      0         0          8,897       7.56
 13     LVT RVT         signoff  +3.9      0           +0.5      0         0          8,897       7.56
+14     LVT RVT         cts      -1.5      -2.0        +8.1      none      none       not run     not run
+14     LVT RVT         groute   -3.5      -16.4       +4.0      0         not run    not run     not run
+14     LVT RVT         routed   -5.4      -5.4        +0.5      0         0          not run     not run
+14     LVT RVT         eco      +15.2     0           +0.5      0         0          8,897       7.56
+14     LVT RVT         signoff  +3.9      0           +0.5      0         0          8,897       7.56
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -63,4 +68,6 @@ Runs 8 and 9 were trials judged at global route, run 10 was stopped at the
 start of its detailed route, and run 11 is the closure run from a clean
 checkout. Rows from the tree on give hold at FF. Run 12, the first with the
 routing fixes of the record Run 12: routing to 0 markers and the route
-shift, is described there with its sign-off.
+shift, is described there with its sign-off. Run 14 is the clean run of the
+same flow, and run 15 its trial of the tree corrections, both in the record
+Run 14: clean repeat of the closure flow.

@@ -115,17 +115,14 @@ global_route -start_incremental
 
 set index 0
 foreach name $pins {
-    set split [string last / $name]
-    set inst  [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} { error "eco trial: no instance for $name" }
-    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-    if {$iterm eq "NULL"} { error "eco trial: no pin $name" }
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} { error "eco trial: no pin $name in the database" }
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]] \
-        -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] -location [list $x $y] \
-        -buffer_name eco_trial_$index -net_name eco_trial_net_$index
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list $x $y] -buffer_name eco_trial_$index -net_name eco_trial_net_$index
     incr index
 }
 
