@@ -81,7 +81,7 @@ $(BUILD)/stamps/stitch.md5: $(BUILD)/3_4_detail_place.odb FORCE
 	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/chains.tcl $(TCL)/stitch.tcl)
 
 $(BUILD)/stamps/cts.md5: $(BUILD)/4_1_stitch.odb FORCE
-	$(call stamp,$< $(SDC) $(SHIFT) $(TCL)/open.tcl $(TCL)/chains.tcl $(TCL)/clocks.tcl $(TCL)/cts.tcl $(TCL)/cts_repair.tcl $(TCL)/shift_hold.tcl)
+	$(call stamp,$< $(SDC) $(SHIFT) $(TCL)/open.tcl $(TCL)/chains.tcl $(TCL)/clocks.tcl $(TCL)/cts.tcl $(TCL)/tree_balance.tcl $(TCL)/cts_repair.tcl $(TCL)/shift_hold.tcl)
 
 $(BUILD)/stamps/groute.md5: $(BUILD)/4_4_shift_hold.odb FORCE
 	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/global_route.tcl)

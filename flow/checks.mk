@@ -37,7 +37,7 @@ vt_share: $(ODB)
 # Final layout
 # ----------------------------------------------------------------------------
 
-final_checks: scan_shift fourstate_final span_final vt_final outline_final clock_insertion latency fourstate
+final_checks: scan_shift fourstate_final span_final vt_final outline_final clock_insertion clock_spread latency fourstate
 
 scan_shift: $(BUILD)/final.odb
 	FLOW_HOME=$(FLOW_HOME) $(PROJECT)/scripts/scan_shift_sim $(BUILD)/final.v $(BUILD)
@@ -74,7 +74,6 @@ clock_insertion: $(BUILD)/final.odb
 # Clock tree spread
 # ----------------------------------------------------------------------------
 
-# Judged on the clock tree stage's estimate, before a route is spent. Not a
-# part of final_checks while the tree of this flow misses the bound.
+# Judged on the clock tree stage's estimate, before a route is spent.
 clock_spread: $(BUILD)/4_4_shift_hold.odb
 	cd $(BUILD) && CLOCK_DB=4_2_cts.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(PROJECT)/scripts/clock_spread.tcl

@@ -47,6 +47,18 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Tree corrections
+# ----------------------------------------------------------------------------
+
+# The tree builder's delay buffers ahead of clock gates made their registers
+# the latest of the tree, and a register on a branch net the earliest
+# (tree_balance.tcl). The specification bounds the spread.
+source [file dirname [info script]]/tree_balance.tcl
+set removed [remove_gate_delay_buffers]
+puts "delay buffers ahead of clock gates taken out: [llength $removed]"
+puts "registers moved from branch nets to leaves: [attach_branch_registers]"
+
+# ----------------------------------------------------------------------------
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------
 
