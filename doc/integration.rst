@@ -8,19 +8,20 @@ for one group of four antenna ports and applies them, giving the partial sums of
 instance and what it can rely on. Ports and registers are defined in the interface specification,
 and the behaviour behind them in the plan.
 
-The figures below come from run 14, a clean run of commit c184d42 (record Run 14: clean repeat of
-the closure flow), and each table names its run. Figures that depend on the SRAMs are estimates,
-because the SRAM model has a typical timing view only (section 7).
+The figures below come from run 15, a run of this release's flow continued from the stitched
+database of run 14 (record Run 14: clean repeat of the closure flow, section 3), and each table
+names its run. Figures that depend on the SRAMs are estimates, because the SRAM model has a typical
+timing view only (section 7).
 
 --------
 1 Views
 --------
 
 ``make views`` writes the hand-off views of the final layout into build/flow/views, in one
-OpenROAD session for each of FF, TT and SS. The views written from run 14's final database are
+OpenROAD session for each of FF, TT and SS. The views written from run 15's final database are
 listed below.
 
-.. table:: Hand-off views, run 14
+.. table:: Hand-off views, run 15
 
    ================  ==============================================================================
    File              Contents
@@ -62,8 +63,8 @@ attribute ``register_latency_mean`` (ps). The supplies are pg_pin groups.
 The models have three limits, which the chip must allow for:
 
 * A Liberty arc holds one clock-to-output delay, the late one. A hold check at an output through
-  the model is therefore optimistic by up to the spread of arrivals at that output. In run 14 the
-  models' output hold slacks exceed the flat block's by up to 30.1 ps at SS and 15.4 ps at FF. At
+  the model is therefore optimistic by up to the spread of arrivals at that output. In run 15 the
+  models' output hold slacks exceed the flat block's by up to 30.2 ps at SS and 15.6 ps at FF. At
   FF the block's own output hold slack is 27.0 ps (s_axil_bvalid), where the model gives 34.3 ps.
   The chip must take output hold from the sign-off figure.
 * rst_n and axil_rst_n are bounded by a maximum delay that ignores the clock latency (section 5).
@@ -71,7 +72,7 @@ The models have three limits, which the chip must allow for:
   synchronous inputs.
 * The chip's driver of a pin sees the pin's capacitance as one lumped load, where the block's
   sign-off drove the routed port net. Apart from output hold, port slacks through the models
-  therefore differ from the flat block's by up to 5.9 ps at SS in run 14.
+  therefore differ from the flat block's by up to 5.9 ps at SS in run 15.
 
 1.2 Read-back
 =============
@@ -88,30 +89,30 @@ test top must then give the flat block's setup and hold slack at every port with
 slack at an output no higher than the spread of arrivals there plus 8 ps. The 8 ps cover the lumped
 pin loads of section 1.1. The reset inputs are left out of this comparison.
 
-On the views of run 14 every check of the read-back passed, for the files and both SDCs, the
+On the views of run 15 every check of the read-back passed, for the files and both SDCs, the
 abstract, the GDS, the timing models at SS, TT and FF, and the timing netlist with its parasitics.
 At each corner the models give all 954 compared port slacks within the limits above.
 
-The worst port slacks of run 14 are listed below, in ps. The sign-off's hold figure is an internal
-path at every corner (into a scan input of a weight file), so there the input figure is only
-bounded by it.
+The worst port slacks of run 15 are listed below, in ps. The sign-off's hold figure is an internal
+path at every corner (into a scan input of a tap file), and so is its setup figure at SS (inside
+recursion lane 1), so there the input figure is only bounded by it.
 
-.. table:: Worst port slacks, functional mode, run 14
+.. table:: Worst port slacks, functional mode, run 15
 
    ======  ============  ========  ==========  =====
    Corner  Figure        Sign-off  Flat block  Model
    ======  ============  ========  ==========  =====
-   SS      input setup   3.9       3.9         1.9
-   SS      input hold    6.6       27.7        30.9
-   SS      output setup  127.7     127.7       131.7
-   SS      output hold   82.7      82.7        90.9
-   TT      input setup   98.2      98.2        96.9
-   TT      input hold    4.1       17.2        19.0
-   TT      output setup  174.2     174.2       176.9
-   TT      output hold   55.2      55.2        60.9
-   FF      input setup   139.2     139.2       138.9
-   FF      input hold    0.5       9.7         10.3
-   FF      output setup  200.3     200.3       201.7
+   SS      input setup   16.3      34.7        32.5
+   SS      input hold    6.1       17.2        20.5
+   SS      output setup  118.8     118.8       122.9
+   SS      output hold   83.5      83.5        91.7
+   TT      input setup   106.3     106.3       104.9
+   TT      input hold    7.4       13.1        15.1
+   TT      output setup  166.5     166.5       169.4
+   TT      output hold   54.9      54.9        60.6
+   FF      input setup   143.2     143.2       142.8
+   FF      input hold    4.5       7.8         8.4
+   FF      output setup  194.6     194.6       196.1
    FF      output hold   27.0      27.0        34.3
    ======  ============  ========  ==========  =====
 
@@ -139,15 +140,15 @@ around the block and reach its pins at the edges.
 
 The pins are placed by edge, following the data flow. They are on M4 on the west and east edges
 and on M5 on the north and south edges, at least 0.144 um (three routing tracks) apart, and in
-run 14 the pins of a group lie at that pitch with no gaps. An M4 pin is 0.084 um deep and
+run 15 the pins of a group lie at that pitch with no gaps. An M4 pin is 0.084 um deep and
 0.024 um wide, and an M5 pin 0.024 um wide and 0.084 um deep, each on the die edge. The tap stream
 takes the north edge up to 62% of the width (118.52 um), and the AXI4-Lite pins the rest.
 
-The pin groups of run 14 are listed below. Positions are pin centres along the edge, read from the
+The pin groups of run 15 are listed below. Positions are pin centres along the edge, read from the
 final DEF. The bits of a group are interleaved in the order the pin placer chose, and the position
 of a single pin is taken from the LEF.
 
-.. table:: Pin map, run 14
+.. table:: Pin map, run 15
 
    =====  =====  ========================================  ====  =====================
    Edge   Layer  Ports                                     Pins  Centres (um)
@@ -211,7 +212,7 @@ wiring to the adders and their setup, and the block uses 505.8 ps of the rest.
 
 There is no back-pressure. Each accepted sample beat gives one sum beat with m_axis_sum_tvalid high
 for one cycle, and the receiver samples it 16 cycles after the sample beat was accepted (bench
-figure of run 14, constant). Instances whose sample beats are accepted on the same edge
+figure of run 15, constant). Instances whose sample beats are accepted on the same edge
 give their sums on the same edge. Between beats m_axis_sum_tdata holds no defined value.
 
 ---------
@@ -239,26 +240,26 @@ chip's trees must hold the window over different routes.
 Each clock has a tree of its own inside the block. The axil_clk tree is delayed by a chain of
 buffers at its root to the insertion delay of the clk tree, so that the registers see the relation
 of the pins. The chip's tree must take each clock pin as a sink with the insertion delay below. The
-figures come from the project's clock insertion check on run 14's final layout and parasitics, and
+figures come from the project's clock insertion check on run 15's final layout and parasitics, and
 they leave out the pin window. The mean delays of the two trees must stay within 30 ps of each
 other.
 
-.. table:: Insertion delays, run 14
+.. table:: Insertion delays, run 15
 
    ======  ========  ================  ========  ================  ==========
    Corner  clk mean  clk registers     axil_clk  axil_clk          axil_clk
                                        mean      registers         minus clk
    ======  ========  ================  ========  ================  ==========
-   SS      274.5 ps  232.9 to 315.3    283.0 ps  282.2 to 283.7    +8.4 ps
-   FF      157.8 ps  136.6 to 180.4    162.6 ps  161.7 to 163.2    +4.8 ps
+   SS      273.4 ps  254.2 to 309.5    283.4 ps  282.6 to 284.1    +9.9 ps
+   FF      157.3 ps  147.8 to 179.3    162.8 ps  161.9 to 163.6    +5.5 ps
    ======  ========  ================  ========  ================  ==========
 
-The port registers of clk lie within 18.7 ps of the mean arrival at SS (limit 44.4 ps, run 14
-sign-off). The sign-off states the axil_clk arrival at SS as 313.0 ps, which is the tree's
-283.0 ps plus the 30 ps middle of the pin window. The timing models give each clock pin its shortest
+The port registers of clk lie within 18.1 ps of the mean arrival at SS (limit 44.4 ps, run 15
+sign-off). The sign-off states the axil_clk arrival at SS as 313.4 ps, which is the tree's
+283.4 ps plus the 30 ps middle of the pin window. The timing models give each clock pin its shortest
 and longest path to a register as min_clock_tree_path and max_clock_tree_path, and the mean as
 register_latency_mean. They are measured from the pin, without the driver, so the SS mean of clk
-is 246.0 ps against the 274.5 ps above.
+is 245.2 ps against the 273.4 ps above.
 
 ---------
 5 Resets
@@ -328,20 +329,20 @@ at 3 mW. Drops at the levels of a hierarchy add, and this limit is shared out be
 the chip. Fed over its M9 pins from ideal supplies, the drop of the block is given below, with the
 share that it leaves the chip from the supply to the block's pins.
 
-.. table:: Static IR drop, run 14
+.. table:: Static IR drop, run 15
 
    ====  ================  ==================  ============
    Rail  Block drop        Worst point (um)    Chip's share
    ====  ================  ==================  ============
-   VDD   1.27% (8.86 mV)   96.93, 124.47       0.73%
-   VSS   1.41% (9.88 mV)   98.74, 124.20       0.59%
+   VDD   1.27% (8.87 mV)   96.93, 124.47       0.73%
+   VSS   1.41% (9.89 mV)   98.74, 124.20       0.59%
    ====  ================  ==================  ============
 
 Both worst points lie at the north edge, in the channel between tap store SRAMs 2 and 3. The drop is
 an estimate, because the SRAMs are taken at 3 mW each and not at the power of real SRAMs.
 
-The block draws 65.0 mW at TT over one sustained symbol of the workload run (run 14 sign-off), of
-which the SRAMs take 30.8 mW from their abstract's Liberty, the clock 5.6 mW and leakage 0.70 mW.
+The block draws 64.9 mW at TT over one sustained symbol of the workload run (run 15 sign-off), of
+which the SRAMs take 30.8 mW from their abstract's Liberty, the clock 5.5 mW and leakage 0.70 mW.
 Note that this is 6.2 mW for each SRAM, about twice the 3 mW of the IR drop figure.
 
 --------
@@ -350,9 +351,9 @@ Note that this is 6.2 mW for each SRAM, about twice the 3 mW of the IR drop figu
 
 The block contains five SRAMs of 256 words by 64 bits. They are fakeram_256x64 abstracts of the
 ASAP7 platform, with a typical-only timing view and an empty layout, so the chip must replace them
-with real SRAMs before tape-out. Their placement in run 14 is given below.
+with real SRAMs before tape-out. Their placement in run 15 is given below.
 
-.. table:: SRAMs, run 14
+.. table:: SRAMs, run 15
 
    =============================  =================  =================  ===========
    Instance                       Use                Origin (um)        Orientation
@@ -389,10 +390,10 @@ Shift is timed at 100 MHz (10 ns) on both clocks, with the axil_clk window of se
 place and 3,000 ps outside on each port. No chain mixes clocks, so no lockup latch is needed. The
 reset synchronizers are left out of the chains.
 
-The chains of run 14 are given below. A chain inverts when its number of flops is odd, because the
+The chains of run 15 are given below. A chain inverts when its number of flops is odd, because the
 SDFH scan flops of ASAP7 have only an inverted output (QN).
 
-.. table:: Scan chains, run 14
+.. table:: Scan chains, run 15
 
    ==========================  ========  =========  =======
    Chains                      Clock     Flops      Inverts
@@ -403,19 +404,20 @@ SDFH scan flops of ASAP7 have only an inverted output (QN).
    all 16                                7,409
    ==========================  ========  =========  =======
 
-The scan shift simulation of run 14's final netlist shifted a random pattern through each chain
-with 0 mismatches. Shift setup has 6,287.7 ps of slack at SS. Shift hold is met at every corner,
+The scan shift simulation of run 15's final netlist shifted a random pattern through each chain
+with 0 mismatches. Shift setup has 6,287.3 ps of slack at SS. Shift hold is met at every corner,
 on the same thinnest path as in the functional mode (section 9).
 
 -----------------
 9 Sign-off status
 -----------------
 
-Run 14 is signed off. Its sign-off ends SIGNOFF PASS with 29 checks passed, and the pending list
-of the sign-off is empty. Its thinnest margins are a setup slack of +3.9 ps at SS, from
-s_axis_smp_tdata[122] into the sample input register, and a hold slack of +0.5 ps at FF into a scan
-input of a weight file. No pin is over the 320 ps slew limit, and every input port meets an input
-buffer before any logic. The SRAMs are abstracts (section 7), so every figure that rests on them is
-an estimate. The views of section 1 were built from run 14's final layout and pass the read-back of
-``make views_check`` (section 1.2). The open items and their causes are kept in the project
-overview, section Open items.
+Run 15 is signed off. Its sign-off ends SIGNOFF PASS with 29 checks passed, and the pending list
+of the sign-off is empty. Its thinnest margins are a setup slack of +16.3 ps at SS inside recursion
+lane 1, from an operand register to a row register of its multiplier, and a hold slack of +4.5 ps
+at FF from an operand register of recursion lane 0 into a scan input of a tap file. No pin is over
+the 320 ps slew limit, and every input port meets an input buffer before any logic. The SRAMs are
+abstracts (section 7), so every figure that rests on them is an estimate. The views of section 1
+were built from run 15's final layout and pass the read-back of ``make views_check``
+(section 1.2). The open items and their causes are kept in the project overview, section Open
+items.

@@ -173,9 +173,44 @@ global route too, but the routed setup came out far lower:
    =====================  ====================  ====================
 
 Hold at FF after routing rose from +0.5 to +4.5 ps, while the routed setup
-fell by 36 ps before the swaps recovered it. The cause of the setup loss
-has not been read yet. Run 15 is not part of release 1.0, whose flow is
-that of run 14.
+fell by 36 ps before the swaps recovered it. The cause of that setup loss
+has not been read. The sign-off of run 15 passed with wider margins than
+run 14's on every timing figure but hold at SS, and every own check passed
+on its final layout, the spread check among them:
+
+.. code-block:: text
+
+   clock_spread: PASS (clk registers within 24.6 ps of the mean at SS, limit 29.9 ps)
+   SIGNOFF PASS lauter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. table:: Sign-off of run 14 and run 15
+
+   ==============================  ========================  ========================
+   Figure                          Run 14                    Run 15
+   ==============================  ========================  ========================
+   setup, func SS, TT, FF          +3.9, +98.2, +139.2 ps    +16.3, +106.3, +143.2 ps
+   hold, func FF, TT, SS           +0.5, +4.1, +6.6 ps       +4.5, +7.4, +6.1 ps
+   clk registers, extracted SS     232.9 to 315.3 ps         254.2 to 309.5 ps
+   clock skew (sign-off)           82.4 ps                   55.3 ps
+   port register skew              18.7 ps                   18.1 ps
+   clock pin slew, TT              56.0 ps                   55.0 ps
+   axil_clk from clk, SS and FF    +8.4, +4.8 ps             +9.9, +5.5 ps
+   SLVT share                      0.99%                     1.27%
+   cells                           63,787                    63,754
+   wire length                     391,175 um                398,833 um
+   power at TT                     65.0 mW                   64.9 mW
+   static IR drop                  1.41%                     1.41%
+   ==============================  ========================  ========================
+
+The worst setup path at SS is now inside recursion lane 1 (operand to a
+multiplier row), no longer an input port of the sample interface, and the
+worst hold path at FF runs from an operand register into a tap file entry.
+The paths are in run15_paths.txt and the layout picture is runs/routed_layout.png.
+Release 1.0 is built on run 15's flow, and its own checks, views and
+integration notes come from run 15's final layout. Run 15's stage times
+after stitching were those of run 14 within 10%, with a detailed route of
+9 iterations in 69.9 minutes (peak 23.0 GB) and a sign-off of 24.8
+minutes.
 
 4 ECO route on a reloaded database
 ----------------------------------

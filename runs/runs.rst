@@ -51,6 +51,11 @@ S3     LVT RVT SLVT    synth    not run   not run     not run   none      none  
 14     LVT RVT         routed   -5.4      -5.4        +0.5      0         0          not run     not run
 14     LVT RVT         eco      +15.2     0           +0.5      0         0          8,897       7.56
 14     LVT RVT         signoff  +3.9      0           +0.5      0         0          8,897       7.56
+15     LVT RVT         cts      -5.6      -19.9       +6.5      none      none       not run     not run
+15     LVT RVT         groute   -11.0     -25.8       +1.2      0         not run    not run     not run
+15     LVT RVT         routed   -41.5     -1,082.9    +4.5      0         0          not run     not run
+15     LVT RVT         eco      +15.1     0           +4.5      0         0          8,884       7.56
+15     LVT RVT         signoff  +16.3     0           +4.5      0         0          8,884       7.56
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -69,5 +74,6 @@ start of its detailed route, and run 11 is the closure run from a clean
 checkout. Rows from the tree on give hold at FF. Run 12, the first with the
 routing fixes of the record Run 12: routing to 0 markers and the route
 shift, is described there with its sign-off. Run 14 is the clean run of the
-same flow, and run 15 its trial of the tree corrections, both in the record
+same flow, and run 15 that flow with the clock tree corrections, continued from
+run 14's stitched database and the basis of release 1.0, both in the record
 Run 14: clean repeat of the closure flow.

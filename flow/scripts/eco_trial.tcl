@@ -177,12 +177,37 @@ puts "eco trial: [llength $added] cells added, [dict size $rewired] nets rewired
 # Route
 # ----------------------------------------------------------------------------
 
+# A pin that loses its access point stops the route with DRT-1231 on a net
+# that kept its wires. That net is rewired and the route started again.
 set begin [now]
-detailed_route \
-    -output_drc            $out/eco_trial_drc.rpt \
-    -drc_report_iter_step  1 \
-    -droute_end_iter       64 \
-    -verbose               1
+set handled {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {
+        detailed_route \
+            -output_drc            $out/eco_trial_drc.rpt \
+            -drc_report_iter_step  1 \
+            -droute_end_iter       64 \
+            -verbose               1
+    } message]} break
+    set log_file $build/eco_trial_$mode.log
+    if {![string match "*DRT-1231*" $message] || $attempt >= 4 || ![file exists $log_file]} { error $message }
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    set added 0
+    foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        if {$pin in $handled} continue
+        lappend handled $pin
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { error "eco trial: no instance for pin $pin" }
+        set wire [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "eco trial: route attempt $attempt stopped at $pin, its net rewired"
+        incr added
+    }
+    if {!$added} { error $message }
+}
 puts "eco trial: eco route [minutes $begin] min"
 set markers [report_markers "eco route" $out/eco_trial_drc.rpt]
 save_stage eco_trial_$mode.odb

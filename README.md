@@ -7,51 +7,54 @@ four antenna ports in two combining lanes, giving the partial sums of four layer
 is accepted and one sum beat produced every 12 cycles. The routed block holds 63,787 cells and five
 256x64 SRAMs (four for tap records, one for the rotation table).
 
-![Final layout of run 14 by unit, with the SRAMs and the signal routes by layer group](runs/routed_layout.png)
+![Final layout of run 15 by unit, with the SRAMs and the signal routes by layer group](runs/routed_layout.png)
 
-This is release 1.0, tagged v1.0. The design is **signed off**: run 14, `make signoff THREADS=8`
-from a clean checkout of commit c184d42 with an empty build folder, ends `SIGNOFF PASS lauter`
+This is release 1.0, tagged v1.0. The design is **signed off**: run 15 ends `SIGNOFF PASS lauter`
 (29 checks passed) with an empty [signoff/pending](signoff/pending), and every own check passes on
-its final layout (record Run 14: clean repeat of the closure flow). The flow of the release commit
-is that of c184d42, so every figure below comes from run 14 unless the table says otherwise. The
-hand-off views were built and read back from run 14's final layout. The release run, a second
-`make signoff` from a clean checkout of the tagged commit, had not finished when this release was
-made (open items). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), the integration notes in
+its final layout (record Run 14: clean repeat of the closure flow, section 3). Run 15 is
+`make signoff THREADS=8` with the flow of the release commit. It was continued from the stitched
+database of run 14, a clean run of commit c184d42 with an empty build folder, because the stages up
+to stitching have the same inputs in both commits; from the clock tree on it ran itself. Run 14,
+whose flow lacks the two clock tree corrections, also ended `SIGNOFF PASS` with thinner margins.
+Every figure below comes from run 15 unless the table says otherwise, and the hand-off views were
+built and read back from its final layout. The release run, a `make signoff` from a clean checkout
+of the tagged commit, had not finished when this release was made (open items). The specification
+is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets
 
 The table gives each target of the specification against its measured figure and the run that
-gave it. Run 14 is a clean run of commit c184d42. Sign-off times both modes at SS, TT and FF with extracted parasitics, 5% OCV and the
+gave it. Sign-off times both modes at SS, TT and FF with extracted parasitics, 5% OCV and the
 specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.8 ps) | +3.9 ps WNS at SS (input port of the sample interface); +98.2 ps at TT, +139.2 ps at FF | run 14, sign-off |
-| Hold, both modes | 0 ps at every corner | +0.5 ps at FF, +4.1 ps at TT, +6.6 ps at SS | run 14, sign-off |
-| AXI4-Lite clock | 562.5 MHz, synchronous | within the setup figure above | run 14, sign-off |
-| Scan shift | 100 MHz | setup +6,287.7 ps at SS, hold as above | run 14, sign-off |
-| Port budgets | plan, section 10 | in the SDC; port register skew 18.7 ps | run 14, sign-off |
-| Slew, capacitance, fanout | Liberty | met; clock pin slew 56.0 ps at TT (limit 60) | run 14, sign-off |
-| SLVT share | at most 32% of cells | 0.99% of 63,787 cells | run 14, `make vt_final` |
-| Outline | 3:2, 52% at RTL freeze | 191.16 x 127.44 um (24,361.4 um2), 54.4% of the core after layout | run 14, sign-off |
-| Signal layers | M1 to M7 | routed on M2 to M7, M8 and M9 power only | run 14, sign-off |
-| Static IR drop | 2% per rail | 1.41% (9.88 mV) | run 14, sign-off |
-| Power | none | 65.0 mW at TT over one sustained symbol (30.8 mW of it the SRAMs, 5.6 mW clock, 0.70 mW leakage) | run 14, sign-off |
-| Routing, DRC, LVS | no marker | pass: 0 router markers, 0 DRC markers beyond the stock classes, LVS traced clean | run 14, sign-off |
+| Core clock, setup at SS | 1.125 GHz (888.8 ps) | +16.3 ps WNS at SS (recursion lane 1, operand to multiplier row); +106.3 ps at TT, +143.2 ps at FF | run 15, sign-off |
+| Hold, both modes | 0 ps at every corner | +4.5 ps at FF, +7.4 ps at TT, +6.1 ps at SS | run 15, sign-off |
+| AXI4-Lite clock | 562.5 MHz, synchronous | within the setup figure above | run 15, sign-off |
+| Scan shift | 100 MHz | setup +6,287.3 ps at SS, hold as above | run 15, sign-off |
+| Port budgets | plan, section 10 | in the SDC; port register skew 18.1 ps | run 15, sign-off |
+| Slew, capacitance, fanout | Liberty | met; clock pin slew 55.0 ps at TT (limit 60) | run 15, sign-off |
+| SLVT share | at most 32% of cells | 1.27% of 63,754 cells | run 15, `make vt_final` |
+| Outline | 3:2, 52% at RTL freeze | 191.16 x 127.44 um (24,361.4 um2), 54.3% of the core after layout | run 15, sign-off |
+| Signal layers | M1 to M7 | routed on M2 to M7, M8 and M9 power only | run 15, sign-off |
+| Static IR drop | 2% per rail | 1.41% (9.89 mV) | run 15, sign-off |
+| Power | none | 64.9 mW at TT over one sustained symbol (30.8 mW of it the SRAMs, 5.5 mW clock, 0.70 mW leakage) | run 15, sign-off |
+| Routing, DRC, LVS | no marker | pass: 0 router markers, 0 DRC markers beyond the stock classes, LVS traced clean | run 15, sign-off |
 | Recursion loop | at most 12 cycles | 5 cycles for every entry | `make latency` |
 | Sample-to-output latency | constant, at most 24 cycles | 16, constant | bench workload run |
 | Subcarrier rate | 12 cycles | 12.000 | bench workload run |
 | Symbol time | 40,178 cycles | 39,380 | bench workload run |
-| Read span, file bit to operand | at most 35 um | 7.56 um, all 3,112 read paths found | run 14, `make span_final` |
-| Size | about 50,000 cells | 59,538 synthesized, 63,787 placed on the final layout | run 14 |
-| Coverage | 90% of lines and branches | 99.05% of lines, 98.31% of branches | run 14, sign-off |
-| Mutants | sign-off bars | 29 of 30, control 18 of 20 caught; the three survivors proved equal to the design from reset | run 14, sign-off; `make proofs` |
-| Clock insertion delay | trees within 30 ps | axil_clk +8.4 ps from clk at SS, +4.8 ps at FF | run 14, `make clock_insertion` |
-| Clock tree spread | clk registers within 29.9 ps of their mean at SS, tree stage (plan, section 2.1) | **missed**: 32.4 ps (263.0 to 326.8 ps, mean 295.5 ps) | run 14, `make clock_spread` |
-| Scan chains | sixteen, shifting | 7,409 flops in 16 chains, 0 mismatches | run 14, `make scan_shift` |
+| Read span, file bit to operand | at most 35 um | 7.56 um, all 3,112 read paths found | run 15, `make span_final` |
+| Size | about 50,000 cells | 59,538 synthesized, 63,754 placed on the final layout | run 15 |
+| Coverage | 90% of lines and branches | 99.05% of lines, 98.31% of branches | run 15, sign-off |
+| Mutants | sign-off bars | 29 of 30, control 18 of 20 caught; the three survivors proved equal to the design from reset | run 15, sign-off; `make proofs` |
+| Clock insertion delay | trees within 30 ps | axil_clk +9.9 ps from clk at SS, +5.5 ps at FF | run 15, `make clock_insertion` |
+| Clock tree spread | clk registers within 29.9 ps of their mean at SS, tree stage (plan, section 2.1) | 24.6 ps (280.4 to 318.5 ps, mean 293.8 ps); 254.2 to 309.5 ps on the extracted routes | run 15, `make clock_spread` |
+| Scan chains | sixteen, shifting | 7,409 flops in 16 chains, 0 mismatches | run 15, `make scan_shift` |
 
 ## RTL freeze
 
@@ -91,7 +94,7 @@ on a bad input.
 | router watch | `make router_watch` | the route stage stops when its marker count stalls for 6 iterations |
 | route shift | `make route_shift` | worst endpoints on the global routes against the extracted ones |
 | clock insertion | `make clock_insertion` | mean insertion delays of both trees within 30 ps, at SS and at FF |
-| clock tree spread | `make clock_spread` | clk registers within 29.9 ps of their mean at SS on the tree database (not in `final_checks` while the tree misses it) |
+| clock tree spread | `make clock_spread` | clk registers within 29.9 ps of their mean at SS on the tree database |
 | mutant proofs | `make proofs` | surviving sign-off mutants proved equal to the design, three output-changing ones refuted |
 | hand-off views | `make views_check`, `make views_check_damaged` | views agree with the final layout and the sign-off's port figures |
 
@@ -160,16 +163,13 @@ the content of its inputs changes.
 ## Open items
 
 - The release run, `make signoff` from a clean checkout of the tagged commit, was begun after the
-  release was made and had not finished; its figures are not yet compared with run 14's.
-- The clk register arrivals miss the spread bound of the plan (section 2.1) by 2.5 ps at the tree
-  stage, and spread from 232.9 to 315.3 ps at SS on the extracted routes. Taking out the tree
-  builder's delay buffers ahead of seven clock gates and moving one register from a branch net to
-  a leaf brought them to 280.4 to 318.5 ps (24.6 ps from the mean) on the same tree in run 15,
-  but its routed setup fell by 36 ps before the ECO swaps, for a cause not yet read. Run 15 is not
-  part of this release (record Run 14, section 3).
-- Hold at FF passes by 0.5 ps and setup at SS by 3.9 ps. Global route loses 34.8 ps of its 35 ps
-  setup margin to hold cells on the sample input ports, whose window between the 283.8 ps setup
-  budget and the hold requirement is narrow (record Run 14, section 2). The route estimate was not
+  release was made and had not finished; its figures are not yet compared with run 15's.
+- Run 15 was continued from run 14's stitched database; no single run from a clean checkout of the
+  release commit has reached sign-off yet.
+- Hold at FF passes by 4.5 ps and setup at SS by 16.3 ps. Global route loses most of its 35 ps setup
+  margin to hold cells on the sample input ports, whose window between the 283.8 ps setup budget
+  and the hold requirement is narrow (record Run 14, section 2), and run 15's routed setup came out
+  36 ps below run 14's before the ECO swaps, for a cause not yet read. The route estimate was not
   corrected at its cause (record Run 12, section 3).
 - Threshold swaps of the flow's own at global route stop the next repair with EST-0104, so they are
   used on the routed database only.
