@@ -236,7 +236,44 @@ unlimited at 6 threads it took 5.8 minutes and peaked at 39.4 GB:
 These are the markers that an ECO route in a new session starts from, so
 it reroutes around them across the die whatever the change. The sign-off's
 DRC of the same layout passes, so they lie in what the router reads back
-rather than in the layout. The route of three delay buffers in a new
-session (``make eco_trial_reload``) and in the session of the first route
-(``make eco_trial_inprocess``) follow in the next record.
+rather than in the layout.
 
+``make eco_trial_reload`` then put an HB1xp67 delay buffer ahead of each of
+the three worst hold endpoints at FF (SI pins of weight file entries, +0.5
+to +1.5 ps) on the same reloaded database, locked every other cell for the
+legalization, and took the wires off the 6 nets of the new cells. Just
+before the route, those 6 nets were the only ones without wires. At 6
+threads:
+
+- The first route stopped about ten minutes in with DRT-1231 on the SE pin
+  of a neighbouring flop, whose net had kept its wires. The trial, like the
+  ECO stage, then takes the wires off that pin's net and routes again.
+- The second route, with the scan enable net rewired, went 63, 74, 43 and
+  then 20 markers for seven iterations, and the router watch stopped it
+  after 10 iterations (62.1 minutes in all, peak 21.4 GB).
+
+The 20 markers left are 15 metal spacing and 5 shorts on M1 and M2, nine of
+them against VDD and ten on the clock trunks (``clknet_0_clk``,
+``clk_regs``, ``clknet_0_axil_clk``), where the rewired scan enable net runs
+under the trunks' double spacing. The first iteration counted 63 markers
+against the 758 of run 11's trial, so the reload itself costs far less than
+that record read, but the ECO of a few cells still does not end at 0 within
+three iterations. This is the fourth attempt (run 11's trial, run 12's ECO
+stage, the checker, this route), and the item stays open. The ECO in the
+session of the first route (``make eco_trial_inprocess``) was not run: it
+costs a whole detailed route, and the machine was routing run 15 and the
+release run.
+
+
+5 Release run
+-------------
+
+The release run is ``make signoff THREADS=8`` from a clean checkout of the
+commit tagged v1.0 with an empty build folder, begun at 01:58. When this
+record was written it had reached global route. Its placed, stitched and
+tree databases (3_4_detail_place.odb, 4_1_stitch.odb, 4_4_shift_hold.odb)
+have the same MD5 sums as run 15's, so run 15's continuation from run 14's
+stitched database gave the database that a clean run gives, up to the tree
+at least. Its stages up to the tree took 31 minutes. The run was stopped with
+the session, and continues from its last saved stage, whose inputs are
+unchanged; its sign-off is not yet compared with run 15's.

@@ -175,9 +175,9 @@ the content of its inputs changes.
   used on the routed database only.
 - Any new cell after routing costs a route of the whole die. The router's checker finds 1,089
   markers on run 14's routed database once it is read into a new session, where the router had
-  saved it at 0 (record Run 14, section 4), and an ECO route of one buffer stalled at 180 markers in
-  run 12. The flow therefore avoids cells after routing, and the ECO in the same session as the
-  first route has not been tried.
+  saved it at 0, and a route of three delay buffers on it stalled at 20 markers after 10
+  iterations, next to the clock trunks (record Run 14, section 4). The flow therefore avoids cells
+  after routing, and the ECO in the same session as the first route has not been tried.
 - The five SRAMs are fakeram_256x64 abstracts with a typical-only timing view and an empty layout,
   so every SRAM timing, power and IR figure is an estimate, and the chip must supply real SRAMs.
 - The sign-off counts three proved mutants as survivors (26 of the main draw, 93 and 106 of the
