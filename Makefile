@@ -549,7 +549,8 @@ ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
 eco_stage = cd $(ECO_BUILD) && $(3) BUILD=$(ECO_BUILD) RELEASE=$(BUILD) $(ECO_RUN) --log $(ECO_BUILD)/$(1).log \
     --threads $(ECO_THREADS) -- $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) $(ECO_TCL)/$(2)
 
-.PHONY: eco_synth eco_netlist eco_place eco_check eco_scan_shift eco_equiv eco_routed eco_final eco_gds eco_final_checks eco_signoff
+.PHONY: eco_synth eco_netlist eco_place eco_check eco_scan_shift eco_equiv eco_routed eco_final eco_gds eco_final_checks eco_signoff \
+    eco_views eco_views_check
 
 $(ECO_BUILD)/stamps/synth.md5: FORCE
 	$(call stamp,$(ECO_PATCHES) $(RTL) $(PROJECT)/flow/config.mk)
@@ -610,17 +611,21 @@ eco_equiv: $(ECO_BUILD)/6_1_eco_place.odb
 # net of the release held as it is.
 eco_routed: $(ECO_BUILD)/route/6_2_eco_route.odb
 
-# Where the route leaves markers against held nets, those nets join the
-# list and the route runs again, so that they can make way, in up to three
-# rounds.
+# Where the route, or the checker after the splice, leaves markers against
+# held nets, those nets join the list and the route runs again, so that they
+# can make way, in up to three rounds.
 ECO_ROUTE_LIST := $(ECO_BUILD)/report/eco_nets_route.txt
 
-$(ECO_BUILD)/route/6_2_eco_route.odb: $(ECO_BUILD)/6_1_eco_place.odb $(ECO_TCL)/route.tcl $(ECO_TCL)/held_nets.py $(ECO_TCL)/neighbours.py
+$(ECO_BUILD)/stamps/route.md5: $(ECO_BUILD)/6_1_eco_place.odb FORCE
+	$(call stamp,$< $(ECO_TCL)/route.tcl $(ECO_TCL)/held_nets.py $(ECO_TCL)/neighbours.py)
+
+$(ECO_BUILD)/route/6_2_eco_route.odb: $(ECO_BUILD)/stamps/route.md5
 	cp $(ECO_BUILD)/report/eco_nets_reroute.txt $(ECO_ROUTE_LIST)
 	rm -rf $(ECO_BUILD)/route $(ECO_BUILD)/route_round_*
 	for round in 1 2 3; do \
-	    if $(MAKE) eco_route ECO_DB=$< ECO_NETS=$(ECO_ROUTE_LIST) ECO_WORK=$(ECO_BUILD)/route ECO_ITERATIONS=7; then exit 0; fi; \
-	    report=$$(ls -v $(ECO_BUILD)/route/report/eco_route_drc.rpt-* | tail -1); \
+	    if $(MAKE) eco_route ECO_DB=$(ECO_BUILD)/6_1_eco_place.odb ECO_NETS=$(ECO_ROUTE_LIST) ECO_WORK=$(ECO_BUILD)/route ECO_ITERATIONS=7; then exit 0; fi; \
+	    report=$(ECO_BUILD)/route/eco_route_markers.log; \
+	    test -f $$report || report=$$(ls -v $(ECO_BUILD)/route/report/eco_route_drc.rpt-* | tail -1); \
 	    python3 $(ECO_TCL)/neighbours.py $$report $(ECO_ROUTE_LIST) || exit 1; \
 	    mv $(ECO_BUILD)/route $(ECO_BUILD)/route_round_$$round; \
 	done; \
@@ -652,6 +657,21 @@ eco_final_checks: $(ECO_BUILD)/final.odb
 	cd $(ECO_BUILD) && CLOCK_DB=6_1_eco_place.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/clock_spread.tcl || status=1; \
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_CHECK_BUILD)/flow THREADS=$(THREADS) latency fourstate || status=1; \
 	exit $$status
+
+# Views of the ECO's layout, made and read back as the release's are
+eco_views: $(ECO_BUILD)/views/lauter_ss.lib
+
+$(ECO_BUILD)/views/lauter_ss.lib: $(ECO_BUILD)/final.gds $(TCL)/views.tcl $(TCL)/open.tcl $(SDC) $(SHIFT)
+	for corner in FF TT SS; do \
+	    cd $(ECO_BUILD) && BUILD=$(ECO_BUILD) VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	        $(TCL)/views.tcl > $(ECO_BUILD)/7_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+ECO_CHECK_VIEWS = THREADS=$(THREADS) $(PROJECT)/scripts/check_views --build $(ECO_BUILD) \
+    --report $(PROJECT)/build/signoff/lauter-eco/report.json --signoff-odb build/eco/flow/final.odb
+
+eco_views_check: $(ECO_BUILD)/views/lauter_ss.lib
+	$(ECO_CHECK_VIEWS) files abstract gds liberty netlist 2>&1 | tee $(ECO_BUILD)/7_views_check.log
 
 eco_signoff: $(ECO_BUILD)/final.gds
 	status=0; \

@@ -165,6 +165,13 @@ foreach net [$block getNets] {
     }
     if {$changed} { lappend reroute $name }
 }
+# Release wires that run over the metal of a new cell are routed again too,
+# since held wires and pins are both fixed to the router.
+set skip [dict create]
+foreach name $reroute { dict set skip $name 1 }
+set crossing [nets_over_cells $added $skip 40]
+lappend reroute {*}$crossing
+
 set nets_gone [lmap name [dict keys $release_nets] {
     if {[dict exists $current $name]} continue
     set name
@@ -181,6 +188,7 @@ puts $summary [format "%-22s %6d" "cells added"     [llength $added_names]]
 puts $summary [format "%-22s %6d" "cells removed"   [llength $removed]]
 puts $summary [format "%-22s %6d" "cells moved"     [llength $moved]]
 puts $summary [format "%-22s %6d" "nets to reroute" [llength $reroute]]
+puts $summary [format "%-22s %6d" "  over new cells"  [llength $crossing]]
 puts $summary [format "%-22s %6d" "nets removed"    [llength $nets_gone]]
 close $summary
 puts [exec cat $out/eco_place.txt]

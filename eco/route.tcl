@@ -180,12 +180,34 @@ if {$step eq "route"} {
     global_route -allow_congestion -congestion_report_file $out/eco_route_congestion.rpt
     puts "eco route: global route [minutes $begin] min"
 
+    # The router's stock schedule reroutes every net of a tile in its first
+    # three passes without a cost on markers, so markers against held wires,
+    # which cannot move, clear only from the fourth pass on. Here every pass
+    # carries the marker and fixed-shape costs of the repair passes. The first
+    # still reroutes all listed nets along their guides; the rest rip up only
+    # nets at markers, each on tiles shifted against the last.
     set begin [now]
     detailed_route \
         -output_drc            $out/eco_route_drc.rpt \
         -drc_report_iter_step  1 \
-        -droute_end_iter       $::env(ECO_ROUTE_ITERATIONS) \
+        -single_step_dr \
         -verbose               1
+    set shape_cost  8
+    set marker_cost 32
+    set offsets     {0 -2 -5 -1 -3 -4 -6}
+    set iterations  $::env(ECO_ROUTE_ITERATIONS)
+    for {set pass 0} {$pass < $iterations} {incr pass} {
+        set offset [lindex $offsets [expr {$pass % [llength $offsets]}]]
+        if {$pass == 0} {
+            drt::step_dr 7 $offset 8 $shape_cost $marker_cost [expr {2 * $shape_cost}] 0.95 1 true
+        } else {
+            drt::step_dr 7 $offset 8 $shape_cost $marker_cost [expr {2 * $shape_cost}] 0.95 0 false
+        }
+        set remaining [drt::detailed_route_num_drvs]
+        puts "eco route: pass $pass, $remaining markers, [minutes $begin] min"
+        if {$remaining == 0} break
+    }
+    drt::step_end
     puts "eco route: detailed route [minutes $begin] min"
 
     set unrouted {}
@@ -456,9 +478,11 @@ if {$step eq "damage"} {
 # ----------------------------------------------------------------------------
 
 # Windows of at most 48 um around each listed net, on the spliced database
-# and on the ECO database before the route. The checker also reports what a
-# reloaded database holds anyway, so only markers that the ECO database does
-# not have, or that name a listed net, count against the route.
+# and on the ECO database before the route. The merged boxes around the nets
+# are cut into the windows, and every shape of a listed net must lie inside
+# one merged box. The checker also reports what a reloaded database holds
+# anyway, so only markers that the ECO database does not have, or that name
+# a listed net, count against the route.
 proc net_windows {names margin limit} {
     set block [ord::get_db_block]
     set boxes {}
@@ -500,10 +524,10 @@ proc net_windows {names margin limit} {
             }
         }
     }
-    return $windows
+    return [list $boxes $windows]
 }
 
-# Segments and vias of a wire that no window covers whole.
+# Segments and vias of a wire that no merged box covers whole.
 proc outside_windows {wire windows} {
     set outside 0
     set iterator [odb::dbWirePathItr]
@@ -548,13 +572,13 @@ if {$step eq "check"} {
     read_db $::env(ECO_CHECK_DB)
     set_routing_layers -signal M2-M7 -clock M4-M7
     set names   [read_list $::env(ECO_NETS)]
-    set windows [net_windows $names $::env(ECO_CHECK_MARGIN) 48000]
+    lassign [net_windows $names $::env(ECO_CHECK_MARGIN) 48000] boxes windows
     set label   $::env(ECO_CHECK_LABEL)
     set block   [ord::get_db_block]
     foreach name $names {
         set wire [[$block findNet $name] getWire]
         if {$wire eq "NULL"} continue
-        set outside [outside_windows $wire $windows]
+        set outside [outside_windows $wire $boxes]
         if {$outside} { error "eco check: $outside shapes of $name lie outside the windows" }
     }
     set found   [dict create]
