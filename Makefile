@@ -613,8 +613,10 @@ eco_routed: $(ECO_BUILD)/route/6_2_eco_route.odb
 
 # Where the route, or the checker after the splice, leaves markers against
 # held nets, those nets join the list and the route runs again, so that they
-# can make way, in up to three rounds.
+# can make way, in up to four rounds.
 ECO_ROUTE_LIST := $(ECO_BUILD)/report/eco_nets_route.txt
+ECO_ROUNDS     ?= 4
+ECO_ROUTE_CAP  ?= 12
 
 $(ECO_BUILD)/stamps/route.md5: $(ECO_BUILD)/6_1_eco_place.odb FORCE
 	$(call stamp,$< $(ECO_TCL)/route.tcl $(ECO_TCL)/held_nets.py $(ECO_TCL)/neighbours.py)
@@ -622,14 +624,14 @@ $(ECO_BUILD)/stamps/route.md5: $(ECO_BUILD)/6_1_eco_place.odb FORCE
 $(ECO_BUILD)/route/6_2_eco_route.odb: $(ECO_BUILD)/stamps/route.md5
 	cp $(ECO_BUILD)/report/eco_nets_reroute.txt $(ECO_ROUTE_LIST)
 	rm -rf $(ECO_BUILD)/route $(ECO_BUILD)/route_round_*
-	for round in 1 2 3; do \
-	    if $(MAKE) eco_route ECO_DB=$(ECO_BUILD)/6_1_eco_place.odb ECO_NETS=$(ECO_ROUTE_LIST) ECO_WORK=$(ECO_BUILD)/route ECO_ITERATIONS=7; then exit 0; fi; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    if $(MAKE) eco_route ECO_DB=$(ECO_BUILD)/6_1_eco_place.odb ECO_NETS=$(ECO_ROUTE_LIST) ECO_WORK=$(ECO_BUILD)/route ECO_ITERATIONS=$(ECO_ROUTE_CAP); then exit 0; fi; \
 	    report=$(ECO_BUILD)/route/eco_route_markers.log; \
 	    test -f $$report || report=$$(ls -v $(ECO_BUILD)/route/report/eco_route_drc.rpt-* | tail -1); \
 	    python3 $(ECO_TCL)/neighbours.py $$report $(ECO_ROUTE_LIST) || exit 1; \
 	    mv $(ECO_BUILD)/route $(ECO_BUILD)/route_round_$$round; \
 	done; \
-	echo "the ECO route ended with markers after three rounds"; exit 1
+	echo "the ECO route ended with markers after $(ECO_ROUNDS) rounds"; exit 1
 
 eco_final: $(ECO_BUILD)/final.odb
 
@@ -642,19 +644,23 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 	$(call stream_gds,$(ECO_BUILD))
 
 # The own checks on the ECO's final layout, with the scripts and benches of
-# the patched copy. The clock spread is judged as for the release, on the
-# tree's estimate, here of the ECO's placement, whose tree is the release's
-# with the new flops on its leaves.
+# the patched copy, each pointed at the ECO's build folder. The floorplan
+# check reads the release's floorplan database, which the ECO shares. The
+# clock spread is judged as for the release, on the tree's estimate, here of
+# the ECO's placement, whose tree is the release's with the new flops on its
+# leaves.
 eco_final_checks: $(ECO_BUILD)/final.odb
+	ln -sfn $(BUILD)/2_1_floorplan.odb $(ECO_BUILD)/2_1_floorplan.odb
 	status=0; \
+	export BUILD=$(ECO_BUILD); \
 	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/scan_shift_sim $(ECO_BUILD)/final.v $(ECO_BUILD) || status=1; \
 	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/four_state_sim $(ECO_BUILD)/final.v || status=1; \
 	cd $(ECO_BUILD) && SPAN_DB=final.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/span_report.tcl || status=1; \
 	ODB=$(ECO_BUILD)/final.odb $(OPENROAD) -exit -no_init -threads 4 $(ECO_SRC)/scripts/vt_share.tcl || status=1; \
-	cd $(ECO_BUILD) && CHECK_DB=final.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/check_floorplan.tcl || status=1; \
-	cd $(ECO_BUILD) && CLOCK_CORNER=SS $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/clock_insertion.tcl || status=1; \
-	cd $(ECO_BUILD) && CLOCK_CORNER=FF $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/clock_insertion.tcl || status=1; \
-	cd $(ECO_BUILD) && CLOCK_DB=6_1_eco_place.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/clock_spread.tcl || status=1; \
+	CHECK_DB=final.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/check_floorplan.tcl || status=1; \
+	CLOCK_CORNER=SS $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/clock_insertion.tcl || status=1; \
+	CLOCK_CORNER=FF $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/clock_insertion.tcl || status=1; \
+	CLOCK_DB=6_1_eco_place.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/clock_spread.tcl || status=1; \
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_CHECK_BUILD)/flow THREADS=$(THREADS) latency fourstate || status=1; \
 	exit $$status
 

@@ -24,17 +24,6 @@ foreach net [[ord::get_db_block] getNets] {
 if {$unrouted} { error "$unrouted nets without wires in the routed ECO database" }
 
 # ----------------------------------------------------------------------------
-# Final database
-# ----------------------------------------------------------------------------
-
-# The chains are traced on the ECO netlist, new flops included, and their
-# table is written for the scan shift simulation.
-write_scan_chains [trace_scan_chains]
-save_stage final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-
-# ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
 
@@ -44,8 +33,52 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef -corner ss $build/final.spef
 read_spef -corner ff $build/final.spef
-report_insertion_delays {ss ff}
 report_slack "eco routed"
+
+# New cells on a setup path under the margin go one step faster. The
+# flavours share one layout, so no cell or wire moves, and release cells
+# keep their masters.
+set added [dict create]
+set channel [open $out/eco_cells_added.txt]
+while {[gets $channel name] >= 0} { dict set added $name 1 }
+close $channel
+
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+    set candidates [dict create]
+    set ends [find_timing_paths -path_delay max -corner ss -slack_max 10 -group_path_count 5000 -endpoint_path_count 1]
+    foreach path_end $ends {
+        dict for {name cell} [data_cells $path_end] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[dict exists $added [$inst getName]]} { dict set candidates [$inst getName] $cell }
+        }
+    }
+    set count 0
+    dict for {name cell} $candidates {
+        set target [faster [get_property $cell ref_name]]
+        if {$target ne "" && [swap_cell $cell $target]} {
+            puts "faster: $name to $target"
+            incr count
+        }
+    }
+    incr swapped $count
+    puts [format "new cell swaps round %d: %d paths under 10 ps, %d new cells faster" $round [llength $ends] $count]
+    if {!$count} break
+}
+puts "new cells made faster: $swapped"
+report_slack "eco swapped"
+report_insertion_delays {ss ff}
 report_checks -path_delay max -corner ss -group_path_count 10 -format end > $out/routed_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format end > $out/routed_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/routed_electrical.rpt
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+# The chains are traced on the ECO netlist, new flops included, and their
+# table is written for the scan shift simulation.
+write_scan_chains [trace_scan_chains]
+save_stage final.odb
+write_def $build/final.def
+write_verilog $build/final.v

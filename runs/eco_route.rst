@@ -200,7 +200,67 @@ the route, on the release run's global-route database) and stopped after
 free memory ran out beside the release run's sign-off. It has not been run
 again.
 
-5 Open items
+5 Release 1.1 route
+-------------------
+
+The release 1.1 ECO (record Release 1.1 ECO run) was the first real change
+routed this way. Its first route, of the 317 nets whose pins changed or
+moved, and two more rounds with the held nets named in the last markers
+added, ended at 0 router markers after 7 iterations. The checker after the
+splice then failed it: 82 new markers and 103 on listed nets, 11 of them
+shorts on M2 such as this one.
+
+.. code-block:: text
+
+   Short | M2 | (92.7310, 82.1160) - (92.9030, 82.1340) | net:net4807 net:u_tap_store/_0230_
+
+Net net4807 is the buffered scan enable, and the marker is the M2 shape of
+the SE pin of a new scan flop (u_sequencer/clear_seen[7]), 1.018 um long,
+which ASAP7's SDFH cells draw on M2. The release wire of _0230_ ran across
+the site where the legalizer put the flop. In the scratch session that wire
+is fixed special wiring and the pin is fixed too, and the router neither
+reports nor repairs a violation between two fixed shapes. Every short was
+of this kind. The placement stage now also lists each release net whose
+M1 or M2 wiring comes within 40 nm of a pin or obstruction of a new cell,
+and those nets are routed again with the ECO. On release 1.1 that added 66
+nets to the 317. With them, the checker found no short after the splice.
+
+The remaining checker markers after the splice were Corner Spacing on M2
+and M3 (115 of 129 in the third round) and end-of-line keep-outs, each
+between a listed net and a held one. The router's own check exempts a
+corner whose width lies wholly in fixed metal, and the held wires are
+fixed in the scratch session, so it passes corners that the checker, with
+both nets as regular wiring again, marks. The route's rounds therefore
+take their held nets from the checker's markers after the splice as well
+as from the router's last markers.
+
+The router's stock schedule reroutes every net of a tile in its first
+three iterations without a cost on markers, and only from the fourth on
+are markers costed. With the held wiring fixed, most of the ECO's markers
+are against wires that cannot move, so the route step now runs every pass
+through ``detailed_route -single_step_dr`` with the costs of the stock
+repair iterations (marker cost 32, fixed-shape cost 16). The two schedules
+on the same held DEFs, 8 and 6 threads:
+
+.. table:: Router markers by iteration, one route each
+
+   ==============================  =========================================  ==========
+   Nets, schedule                  Markers by iteration                       Minutes
+   ==============================  =========================================  ==========
+   342, stock                      1,370, 284, 140, 30, 5, 5, 0               18.8
+   342, costed from the first      1,205, 26, 26, 1, 1, 0                     25.5
+   383, costed from the first      1,272, 92, 50, 50, 18, 18, 18              41.6
+   397, costed from the first      1,283, 43, 23, 19, 19, 4, 4                23.5
+   398, costed from the first      1,288, 35, 16, 16, 1, 1, 0                 19.3
+   398, stock                      1,570, 277, 138, 29, 13, 13, 0             17.3
+   ==============================  =========================================  ==========
+
+The costed passes leave fewer markers after the second iteration, but
+neither schedule reached 0 within three iterations on any list, and both
+needed seven on the list of 398. The 383-net route shared the machine with
+a full detailed route, which lengthened its minutes.
+
+6 Open items
 ------------
 
 - The held clock nets lose their non-default rule in the scratch session,
@@ -209,4 +269,5 @@ again.
   is the guard. The trial had no route next to a trunk to show it.
 - Timing of the spliced database, its fill, GDS and sign-off DRC and LVS
   were not run. The connectivity check covers only the listed nets.
-- The ECO database of release 1.1 has not been routed this way yet.
+- No schedule or list has brought the ECO of release 1.1 to 0 router
+  markers within three iterations (section 5).
