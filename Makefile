@@ -613,25 +613,33 @@ eco_routed: $(ECO_BUILD)/route/6_2_eco_route.odb
 
 # Where the route, or the checker after the splice, leaves markers against
 # held nets, those nets join the list and the route runs again, so that they
-# can make way, in up to four rounds.
-ECO_ROUTE_LIST := $(ECO_BUILD)/report/eco_nets_route.txt
-ECO_ROUNDS     ?= 4
-ECO_ROUTE_CAP  ?= 12
+# can make way, in up to three rounds. When only the checker's markers are
+# left after the last round, its spliced database goes on as the best routed
+# one and the check's verdict, which the own checks read, stays FAIL.
+ECO_ROUTE_LIST    := $(ECO_BUILD)/report/eco_nets_route.txt
+ECO_ROUTE_VERDICT := $(ECO_BUILD)/report/eco_route_verdict.txt
+ECO_ROUNDS        ?= 3
+ECO_ROUTE_THREADS ?= 8
 
 $(ECO_BUILD)/stamps/route.md5: $(ECO_BUILD)/6_1_eco_place.odb FORCE
 	$(call stamp,$< $(ECO_TCL)/route.tcl $(ECO_TCL)/held_nets.py $(ECO_TCL)/neighbours.py)
 
 $(ECO_BUILD)/route/6_2_eco_route.odb: $(ECO_BUILD)/stamps/route.md5
 	cp $(ECO_BUILD)/report/eco_nets_reroute.txt $(ECO_ROUTE_LIST)
-	rm -rf $(ECO_BUILD)/route $(ECO_BUILD)/route_round_*
+	rm -rf $(ECO_BUILD)/route $(ECO_BUILD)/route_round_* $(ECO_ROUTE_VERDICT)
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	    if $(MAKE) eco_route ECO_DB=$(ECO_BUILD)/6_1_eco_place.odb ECO_NETS=$(ECO_ROUTE_LIST) ECO_WORK=$(ECO_BUILD)/route ECO_ITERATIONS=$(ECO_ROUTE_CAP); then exit 0; fi; \
+	    if $(MAKE) eco_route ECO_DB=$(ECO_BUILD)/6_1_eco_place.odb ECO_NETS=$(ECO_ROUTE_LIST) ECO_WORK=$(ECO_BUILD)/route \
+	        ECO_ITERATIONS=7 ECO_THREADS=$(ECO_ROUTE_THREADS); then \
+	        echo "PASS: 0 router markers and no new checker marker in round $$round" > $(ECO_ROUTE_VERDICT); exit 0; fi; \
 	    report=$(ECO_BUILD)/route/eco_route_markers.log; \
 	    test -f $$report || report=$$(ls -v $(ECO_BUILD)/route/report/eco_route_drc.rpt-* | tail -1); \
+	    if [ $$round = $(ECO_ROUNDS) ] && [ -f $(ECO_BUILD)/route/eco_route_markers.log ]; then \
+	        echo "FAIL: round $$round, $$(head -1 $$report)" > $(ECO_ROUTE_VERDICT); \
+	        cat $(ECO_ROUTE_VERDICT); exit 0; fi; \
 	    python3 $(ECO_TCL)/neighbours.py $$report $(ECO_ROUTE_LIST) || exit 1; \
 	    mv $(ECO_BUILD)/route $(ECO_BUILD)/route_round_$$round; \
 	done; \
-	echo "the ECO route ended with markers after $(ECO_ROUNDS) rounds"; exit 1
+	echo "the ECO route ended with router markers after $(ECO_ROUNDS) rounds"; exit 1
 
 eco_final: $(ECO_BUILD)/final.odb
 
@@ -653,6 +661,7 @@ eco_final_checks: $(ECO_BUILD)/final.odb
 	ln -sfn $(BUILD)/2_1_floorplan.odb $(ECO_BUILD)/2_1_floorplan.odb
 	status=0; \
 	export BUILD=$(ECO_BUILD); \
+	cat $(ECO_ROUTE_VERDICT); grep -q '^PASS' $(ECO_ROUTE_VERDICT) || status=1; \
 	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/scan_shift_sim $(ECO_BUILD)/final.v $(ECO_BUILD) || status=1; \
 	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/four_state_sim $(ECO_BUILD)/final.v || status=1; \
 	cd $(ECO_BUILD) && SPAN_DB=final.odb $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_SRC)/scripts/span_report.tcl || status=1; \

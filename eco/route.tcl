@@ -180,12 +180,36 @@ if {$step eq "route"} {
     global_route -allow_congestion -congestion_report_file $out/eco_route_congestion.rpt
     puts "eco route: global route [minutes $begin] min"
 
+    # The router's stock schedule reroutes every net of a tile in its first
+    # three passes without a cost on markers, so markers against held wires,
+    # which cannot move, clear only from the fourth pass on. Here every pass
+    # carries the marker and fixed-shape costs of the repair passes. The first
+    # still reroutes all listed nets along their guides, and the rest rip up
+    # only nets at markers, each on tiles shifted against the last. The costs
+    # never rise, so a route can stall, and the rounds of make eco_routed
+    # then free the held nets in its way.
     set begin [now]
     detailed_route \
         -output_drc            $out/eco_route_drc.rpt \
         -drc_report_iter_step  1 \
-        -droute_end_iter       $::env(ECO_ROUTE_ITERATIONS) \
+        -single_step_dr \
         -verbose               1
+    set shape_cost  8
+    set marker_cost 32
+    set offsets     {0 -2 -5 -1 -3 -4 -6}
+    set iterations  $::env(ECO_ROUTE_ITERATIONS)
+    for {set pass 0} {$pass < $iterations} {incr pass} {
+        set offset [lindex $offsets [expr {$pass % [llength $offsets]}]]
+        if {$pass == 0} {
+            drt::step_dr 7 $offset 8 $shape_cost $marker_cost [expr {2 * $shape_cost}] 0.95 1 true
+        } else {
+            drt::step_dr 7 $offset 8 $shape_cost $marker_cost [expr {2 * $shape_cost}] 0.95 0 false
+        }
+        set remaining [drt::detailed_route_num_drvs]
+        puts "eco route: pass $pass, $remaining markers, [minutes $begin] min"
+        if {$remaining == 0} break
+    }
+    drt::step_end
     puts "eco route: detailed route [minutes $begin] min"
 
     set unrouted {}

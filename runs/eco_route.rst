@@ -237,10 +237,10 @@ as from the router's last markers.
 The router's stock schedule reroutes every net of a tile in its first
 three iterations without a cost on markers, and only from the fourth on
 are markers costed. With the held wiring fixed, most of the ECO's markers
-are against wires that cannot move, so the route step now runs every pass
-through ``detailed_route -single_step_dr`` with the costs of the stock
-repair iterations (marker cost 32, fixed-shape cost 16). The two schedules
-on the same held DEFs, 8 and 6 threads:
+are against wires that cannot move, so a trial ran every pass through
+``detailed_route -single_step_dr`` with the costs of the stock repair
+iterations (marker cost 32, fixed-shape cost 16), on the held DEFs of the
+rounds:
 
 .. table:: Router markers by iteration, one route each
 
@@ -253,12 +253,19 @@ on the same held DEFs, 8 and 6 threads:
    397, costed from the first      1,283, 43, 23, 19, 19, 4, 4                23.5
    398, costed from the first      1,288, 35, 16, 16, 1, 1, 0                 19.3
    398, stock                      1,570, 277, 138, 29, 13, 13, 0             17.3
+   503, costed from the first      1,720, 57, 36, 32, 32, stopped             17.0
+   503, stock                      2,027, 294, 154, 36, 32, 31, 30, 25, 10,   about 30
+                                   10, 10, stopped
    ==============================  =========================================  ==========
 
-The costed passes leave fewer markers after the second iteration, but
-neither schedule reached 0 within three iterations on any list, and both
-needed seven on the list of 398. The 383-net route shared the machine with
-a full detailed route, which lengthened its minutes.
+The costed passes leave fewer markers after the second iteration, but they
+stall, since their costs never rise. Neither schedule reached 0 within
+three iterations on any list. The rounds of ``make eco_routed`` use the
+costed passes, which gave the best routed database (398 nets, record
+Release 1.1 ECO run), and a fourth round on the 503 nets that the checker's
+markers named stalled with either schedule, so the rounds stop at three.
+The 383-net route shared the machine with a full detailed route, which
+lengthened its minutes.
 
 6 Open items
 ------------
@@ -271,3 +278,7 @@ a full detailed route, which lengthened its minutes.
   were not run. The connectivity check covers only the listed nets.
 - No schedule or list has brought the ECO of release 1.1 to 0 router
   markers within three iterations (section 5).
+- After the splice the checker marks corners and line ends between new and
+  held wires that the router, to which the held wires are fixed, passes:
+  129 on release 1.1's best route. Freeing the named held nets for a fourth
+  round gave a route that stalled at 10 markers.
