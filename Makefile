@@ -257,6 +257,7 @@ ECO_START_GB      ?= 8
 ECO_WAIT_MINUTES  ?= 0
 ECO_FLOOR_GB      ?= 4
 ECO_CHECK_MARGIN  ?= 10000
+ECO_KEEPOUT       ?=
 ECO_TECH_LEF      := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_HELD          := python3 $(PROJECT)/eco/held_nets.py
 ECO_LIST          := $(ECO_WORK)/eco_nets.txt
@@ -286,7 +287,7 @@ eco_route_hold:
 	    | tee $(ECO_WORK)/eco_route_compare_held.log
 
 eco_route_run:
-	export ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS); $(call eco_route_step,route,--watch-router $(ROUTER_PATIENCE) \
+	export ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) ECO_ROUTE_KEEPOUT=$(ECO_KEEPOUT); $(call eco_route_step,route,--watch-router $(ROUTER_PATIENCE) \
 	    --memory-start $(ECO_START_GB) --memory-wait $(ECO_WAIT_MINUTES) --memory-floor $(ECO_FLOOR_GB))
 
 # Spliced database, its held shapes against the ECO database's
@@ -644,7 +645,8 @@ $(ECO_BUILD)/route/6_2_eco_route.odb: $(ECO_BUILD)/stamps/route.md5
 eco_final: $(ECO_BUILD)/final.odb
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/route/6_2_eco_route.odb $(ECO_TCL)/final.tcl
-	$(call eco_stage,6_3_eco_final,final.tcl)
+	$(call eco_stage,6_3_eco_swaps,final.tcl,ECO_FINAL_STEP=swaps)
+	$(call eco_stage,6_3_eco_final,final.tcl,ECO_FINAL_STEP=final)
 
 eco_gds: $(ECO_BUILD)/final.gds
 

@@ -421,3 +421,36 @@ abstracts (section 7), so every figure that rests on them is an estimate. The vi
 were built from run 15's final layout and pass the read-back of ``make views_check``
 (section 1.2). The open items and their causes are kept in the project overview, section Open
 items.
+
+--------------
+10 Release 1.1
+--------------
+
+Release 1.1 is release 1.0 with two more STATUS flags, OUTPUT_CLIP (bit 6) and WEIGHT_CLIP (bit 7),
+and version 2 in the ID register, which reads 0x4C55_0202. The flags behave as the other six and
+are defined in the interface specification, section 5. Ports, pins, outline, power grid, clock trees
+and port budgets are those of release 1.0, and the 14 new flops are clocked from leaves of the
+existing trees.
+
+The new flops lengthen six scan chains, as given below. Every other chain keeps its release 1.0
+length, and the chains still invert where their number of flops is odd.
+
+.. table:: Scan chains that release 1.1 changes
+
+   =====  ========  =============  =============  =======
+   Chain  Clock     Release 1.0    Release 1.1    Inverts
+   =====  ========  =============  =============  =======
+   5      clk       485            486            no
+   6      axil_clk  135            137            yes
+   7      clk       485            486            no
+   8      clk       485            488            no
+   10     clk       485            490            no
+   14     clk       485            487            yes
+   =====  ========  =============  =============  =======
+
+The sign-off of release 1.1's layout gives a setup slack of +11.7 ps at SS, on a path of combining
+lane 0 into sum_data[51], and a hold slack of +4.9 ps at FF, with 64.98 mW at TT and a static IR
+drop of 1.41% (record Release 1.1 ECO run). Release 1.1 is not signed off: the sign-off's routing
+and DRC checks find corner-to-corner spacing violations between its new wires and release wires,
+so it must not be taped out as it stands. Its views are built by ``make eco_views`` under
+build/eco/flow/views.

@@ -175,6 +175,25 @@ if {$step eq "route"} {
     set block [ord::get_db_block]
     set names [read_list $::env(ECO_NETS)]
 
+    # A repair route keeps its nets off the places of the checker's markers,
+    # which lie against held wires that the router takes as fixed metal and
+    # would pass again.
+    if {[info exists ::env(ECO_ROUTE_KEEPOUT)] && $::env(ECO_ROUTE_KEEPOUT) ne ""} {
+        set tech [ord::get_db_tech]
+        set margin 36
+        set count 0
+        set channel [open $::env(ECO_ROUTE_KEEPOUT)]
+        while {[gets $channel line] >= 0} {
+            if {[string trim $line] eq ""} continue
+            lassign $line layer x1 y1 x2 y2
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+            incr count
+        }
+        close $channel
+        puts "eco route: $count keep-outs"
+    }
+
     set begin [now]
     set_routing_layers -signal M2-M7 -clock M4-M7
     global_route -allow_congestion -congestion_report_file $out/eco_route_congestion.rpt

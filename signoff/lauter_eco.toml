@@ -99,9 +99,29 @@ to_ns    = "sustained_end_ns"
 # ----------------------------------------------------------------------------
 
 # The ECO starts from release 1.0's final database, which build/flow holds.
+# The old cones of s_axil_rdata bits 9:6 (17 gates and 4 hold buffers) are
+# removed, and the 14 new flops join the leaves of the clock trees.
 [frozen]
-start = "build/flow/final.odb"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "build/flow/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_register_file._1029_", "u_register_file._1030_", "u_register_file._1031_",
+          "u_register_file._1032_", "u_register_file._1034_", "u_register_file._1035_",
+          "u_register_file._1036_", "u_register_file._1037_", "u_register_file._1038_",
+          "u_register_file._1040_", "u_register_file._1041_", "u_register_file._1042_",
+          "u_register_file._1043_", "u_register_file._1045_", "u_register_file._1046_",
+          "u_register_file._1047_", "u_register_file._1048_", "u_register_file.hold5261",
+          "u_register_file.hold5384", "u_register_file.hold5464", "u_register_file.hold5875",
+          "g_combine[0].u_combining_lane.first_layer_clip$_DFFE_PP_",
+          "g_combine[0].u_combining_lane.sum_clip$_SDFF_PN0_",
+          "g_combine[1].u_combining_lane.first_layer_clip$_DFFE_PP_",
+          "g_combine[1].u_combining_lane.sum_clip$_SDFF_PN0_",
+          "g_lane[0].u_recursion_lane.weight_clip$_SDFF_PN0_",
+          "g_lane[1].u_recursion_lane.weight_clip$_SDFF_PN0_",
+          "u_register_file.status_clear[6]$_SDFF_PN0_", "u_register_file.status_clear[7]$_SDFF_PN0_",
+          "u_sequencer.clear_seen[6]$_SDFF_PN0_", "u_sequencer.clear_seen[7]$_SDFF_PN0_",
+          "u_sequencer.output_clip_relay$_SDFF_PN0_", "u_sequencer.weight_clip_relay$_SDFF_PN0_",
+          "u_sequencer.status[6]$_SDFF_PN0_", "u_sequencer.status[7]$_SDFF_PN0_"]
+reason = "the removed cells are the old cones of s_axil_rdata bits 9:6, and the added flops are the flag registers of release 1.1 on the nearest leaves of their trees (plan, section 13)"
 
 # ----------------------------------------------------------------------------
 # Size of the change, bounds from the plan, section 13

@@ -21,10 +21,13 @@ is the same in both runs; runs/signoff.csv holds them. The specification is
 the integration notes in [doc/integration.rst](doc/integration.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst).
 
-Release 1.1 adds two sticky STATUS flags, OUTPUT_CLIP and WEIGHT_CLIP, as an ECO on release 1.0's
-layout. Its specification is in the interface document, and its RTL, model and test changes are the
-patches in eco/patches, which `make eco_source` applies to a copy. Its layout is placed and routed
-on release 1.0's but not yet signed off (open items).
+Release 1.1 adds two sticky STATUS flags, OUTPUT_CLIP and WEIGHT_CLIP, and ID version 2 as an ECO
+on release 1.0's layout (section Release 1.1 below). Its specification is in the interface document,
+and its RTL, model and test changes are the patches in eco/patches, which `make eco_source` applies
+to a copy. Release 1.1 is **not signed off**: its layout passes every timing, power, equivalence and
+function check of `signoff run signoff/lauter_eco.toml`, but the sign-off's routing and DRC checks
+find corner-to-corner spacing violations between new wires and release wires (record Release 1.1
+ECO run).
 
 ## Targets
 
@@ -57,6 +60,31 @@ specification's uncertainty.
 | Clock insertion delay | trees within 30 ps | axil_clk +9.9 ps from clk at SS, +5.5 ps at FF | release run, `make clock_insertion` |
 | Clock tree spread | clk registers within 29.9 ps of their mean at SS, tree stage (plan, section 2.1) | 24.6 ps (280.4 to 318.5 ps, mean 293.8 ps); 254.2 to 309.5 ps on the extracted routes | release run, `make clock_spread` |
 | Scan chains | sixteen, shifting | 7,409 flops in 16 chains, 0 mismatches | release run, `make scan_shift` |
+
+## Release 1.1
+
+Release 1.1 is made by `make eco_routed eco_final eco_gds eco_signoff` on release 1.0's final
+database (plan, section 13). The table gives its sign-off figures next to release 1.0's, from the
+ECO run of the record Release 1.1 ECO run; the figures that both releases share with the same value
+are left out.
+
+| Figure | Limit | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Setup at SS | 0 ps | +11.7 ps (combining lane 0, sum_data[51]) | +16.3 ps |
+| Hold at FF | 0 ps | +4.9 ps | +4.5 ps |
+| Power at TT | none | 64.98 mW | 64.93 mW |
+| Static IR drop | 2% per rail | 1.41% | 1.41% |
+| Placed cells | about 50,000 | 63,873 | 63,754 |
+| Wire length | none | 401,373 um | 398,833 um |
+| Scan chains | shifting | 7,423 flops in 16 chains, 0 mismatches | 7,409 |
+| Mutants | sign-off bars | 30 of 30, control 18 of 20 | 29 of 30, 18 of 20 |
+| Cells added, removed, moved | 200, 40, 0 (plan, section 13) | 140, 21, 0 | |
+| Nets rerouted | 400 (plan, section 13) | 416, missed | |
+| ECO route | 0 markers within 3 router iterations | 0 after 7 iterations, missed | |
+| Routing and DRC | no marker | 114 corner spacing markers of the routing check, 35 M2.S.6 and M3.S.6 in the DRC's sampled windows | 0 |
+
+Every other check of the ECO's sign-off passes (26 of 30), as do the own checks on its layout,
+apart from the route check after the splice. The misses stand in signoff/pending.
 
 ## RTL freeze
 
@@ -176,8 +204,9 @@ final.odb, 1_synth.v and chain tables, and the results go to build/eco/flow.
 | `make eco_check` | placement check and estimated timing of the ECO and of the release, report/eco_timing.txt and report/release_timing.txt |
 | `make eco_scan_shift` | scan shift simulation of the ECO netlist with its chain tables |
 | `make eco_equiv` | sign-off equivalence of the ECO's final layout with the patched RTL's netlist (signoff/lauter_eco.toml) |
-| `make eco_routed` | route/6_2_eco_route.odb: the nets of report/eco_nets_reroute.txt routed with every other net held, and the held nets that markers name added in up to three rounds |
-| `make eco_final`, `make eco_gds` | final.odb, final.def, final.v, final.spef, chain tables and routed timing; final.gds |
+| `make eco_routed` | route/6_2_eco_route.odb: the nets of report/eco_nets_reroute.txt routed with every other net held, and the held nets that markers name added in up to three rounds; report/eco_route_verdict.txt |
+| `make eco_final`, `make eco_gds` | final.odb, final.def, final.v, final.spef, chain tables and routed timing, with new cells on paths under 10 ps made one threshold step faster; final.gds |
+| `make eco_views`, `make eco_views_check` | hand-off views of the ECO's layout under views/, read back against it and its sign-off |
 | `make eco_final_checks` | the own checks on the ECO's final layout with the patched copy's scripts |
 | `make eco_signoff` | those checks and `signoff run signoff/lauter_eco.toml`; `make signoff` runs it after the release |
 | `make eco_test` | function checks of the patched copy, in CI (model, cases, unit benches, four-state, latencies, bench sign-off) |
@@ -207,10 +236,13 @@ new is copied.
   held (`make eco_routed`), which routed six trial buffers to 0 markers in 2 iterations. The check
   in the session of the first route was stopped for memory and not run again, and the ECO in that
   session was not tried.
-- Release 1.1 is not signed off. Its ECO was placed (140 cells added, 21 removed, 0 moved) and
-  routed to 0 markers with every other net's shapes unchanged, but only in a third round with the
-  held nets of the markers added and after 7 iterations, against a target of 3; its final database,
-  sign-off and views were not run (record Release 1.1 ECO run).
+- Release 1.1 is not signed off. Its best route, 398 nets routed around held release wiring in three
+  rounds, ends at 0 router markers after 7 iterations against a target of 3, and reroutes 416 nets
+  against the plan's 400. The router, to which the held wires are fixed, passes corners that the
+  sign-off's routing check (114) and DRC (M2.S.6 and M3.S.6) then mark. A fourth round that freed
+  the held nets named in those markers stalled at 10 markers (records ECO route around held wiring,
+  section 5, and Release 1.1 ECO run). A clean `make signoff` of both releases was begun and stopped
+  during release 1.0's detailed route to free the machine for the ECO's routes, so it has not run.
 - The five SRAMs are fakeram_256x64 abstracts with a typical-only timing view and an empty layout,
   so every SRAM timing, power and IR figure is an estimate, and the chip must supply real SRAMs.
 - The sign-off counts three proved mutants as survivors (26 of the main draw, 93 and 106 of the
