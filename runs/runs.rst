@@ -60,6 +60,9 @@ R1.0   LVT RVT         groute   -11.0     -25.8       +1.2      0         not ru
 R1.0   LVT RVT         routed   -41.5     -1,082.9    +4.5      0         0          not run     not run
 R1.0   LVT RVT         eco      +15.1     0           +4.5      0         0          8,884       7.56
 R1.0   LVT RVT         signoff  +16.3     0           +4.5      0         0          8,884       7.56
+E1.1   LVT RVT         routed   -3.5      -6.8        +4.9      0         0          not run     not run
+E1.1   LVT RVT         eco      +11.7     0           +4.9      0         0          not run     not run
+E1.1   LVT RVT         signoff  +11.7     0           +4.9      0         35         8,899       7.56
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -95,6 +98,12 @@ from them by the detailed route at the latest, with a routed setup of -34.0
 ps against -41.5 ps and a sign-off of +15.4 ps setup and +4.2 ps hold against
 +16.3 ps and +4.5 ps.
 
+Run E1.1 is the release 1.1 ECO on run R1.0's final database, routed
+around the held release wiring and finished stage by stage (record Release
+1.1 ECO run). Its routed row counts router markers, its eco row follows the
+threshold swaps of three new cells, and its sign-off row counts the DRC
+markers of the sign-off's sampled windows, all corner-to-corner spacing.
+
 Releases
 ========
 
@@ -104,4 +113,6 @@ Each release is one commit of main, signed off by the run given here.
 Release  Commit   Runs                              Verdict                          Date
 =======  =======  ================================  ===============================  ==========
 1.0      45d9af2  run 15, release run R1.0          SIGNOFF PASS lauter, 29 passed   2026-12-24
+1.1      none     ECO run E1.1                      SIGNOFF FAIL lauter-eco, 26      not released
+                                                    passed
 =======  =======  ================================  ===============================  ==========
