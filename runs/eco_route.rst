@@ -280,5 +280,8 @@ lengthened its minutes.
   markers within three iterations (section 5).
 - After the splice the checker marks corners and line ends between new and
   held wires that the router, to which the held wires are fixed, passes:
-  129 on release 1.1's best route. Freeing the named held nets for a fourth
-  round gave a route that stalled at 10 markers.
+  129 on release 1.1's best route, and the sign-off's routing check and DRC
+  mark the same corners. Freeing the named held nets for a fourth round
+  stalled at 10 markers, and rerouting the named ECO nets with keep-outs at
+  the markers stalled at 29, 16 of them against the keep-outs (record
+  Release 1.1 ECO run, section 6).

@@ -191,3 +191,52 @@ and the RTL, 3,112 read paths within 7.56 um, SLVT 1.27% of 63,873 cells,
 the floorplan check, axil_clk +9.4 ps from clk at SS and +5.2 ps at FF,
 clk registers within 25.0 ps of their mean on the placement's tree
 estimate, and the latency checks.
+
+6 Repair route at the markers
+-----------------------------
+
+One more route tried to clear the corner markers without freeing more held
+nets. ``eco/repair_list.py`` takes from the checker's markers after the
+splice the 83 listed nets that they name and the 129 marker boxes, and
+``make eco_route`` routed those nets again on the spliced database, every
+other net held, ECO wires included, with a routing obstruction on the
+marker's layer over each box grown by 36 nm (``ECO_KEEPOUT``):
+
+.. code-block:: text
+
+   make eco_route ECO_DB=build/eco/flow/route/6_2_eco_route.odb \
+       ECO_NETS=build/eco/flow/report/eco_nets_repair.txt \
+       ECO_WORK=build/eco/flow/route_repair ECO_THREADS=8 \
+       ECO_KEEPOUT=build/eco/flow/report/eco_keepouts.txt
+
+It went 701, 65, 32, 32, 29 and 29 markers in six passes (28.5 minutes,
+19 GB) and was stopped in its seventh. Of the 29 after the sixth pass, 16
+were shorts against the obstructions themselves, where a marker lies on a
+pin or its only access, so the keep-outs cannot serve there.
+
+7 Not run and open
+------------------
+
+- Release 1.1 is not signed off: routing and DRC fail on corner spacing
+  between new and held wires, and the nets rerouted exceed the plan's bound
+  (signoff/pending). ``signoff run --record`` was not run for it.
+- The ECO route did not reach 0 router markers within three iterations in
+  any of the trials, which used two schedules and four lists (record ECO
+  route around held wiring, section 5).
+- The views of the ECO's layout were built by ``make eco_views`` and read
+  back by scripts/check_views with the arguments of ``make
+  eco_views_check``, run directly: files, abstract, GDS, Liberty (954 port
+  slacks within 8 ps of the flat block at SS, TT and FF) and netlist all
+  passed. They are not handed off, since the layout fails its sign-off.
+- The route rounds' databases are gone: ``make eco_views_check``, started
+  after the route script had gained its keep-out option, found the route's
+  stamp changed and began the route again, which empties its folders, and
+  was stopped at its export. The final database, GDS, parasitics, views and
+  the sign-off's reports remain, and the figures of sections 3 and 6 come
+  from the logs read before.
+- A clean ``make signoff`` of both releases was started and stopped during
+  release 1.0's detailed route, to free the machine for the ECO's routes.
+- The ECO run's stages were run one by one in one build folder, and rounds
+  1 to 3 of the route were made before the route step's keep-out option and
+  the two-session final stage were added. Neither changes what those stages
+  produce when no keep-out is given.
