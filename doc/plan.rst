@@ -507,7 +507,9 @@ netlist of the patched RTL gives the new and changed registers, and only the log
 and that the release does not already compute is copied into the release's database. New flops are
 scan flops in the nearest chain, and their clock pins join the nearest leaf of their tree. Release
 cells are locked while the new cells are legalized, and only nets whose pins changed or moved lose
-their wires. Those nets are routed with every other net held as it is.
+their wires, with the release nets whose M1 or M2 wires come within 40 nm of a new cell's metal,
+since the router cannot move a held wire off a pin. Those nets are routed with every other net held
+as it is.
 
 The size of the change is bounded as follows, and the bounds are the ECO's own sign-off targets.
 
