@@ -83,8 +83,10 @@ are left out.
 | ECO route | 0 markers within 3 router iterations | 0 after 7 iterations, missed | |
 | Routing and DRC | no marker | 114 corner spacing markers of the routing check, 35 M2.S.6 and M3.S.6 in the DRC's sampled windows | 0 |
 
-Every other check of the ECO's sign-off passes (26 of 30), as do the own checks on its layout,
-apart from the route check after the splice. The misses stand in signoff/pending.
+The ECO's sign-off ends SIGNOFF FAIL with 26 checks passed and routing, drc, goals and record
+failed. The own checks on its layout pass, apart from the route check after the splice, and its
+hand-off views, built by `make eco_views`, were read back by scripts/check_views. The misses stand
+in signoff/pending.
 
 ## RTL freeze
 
