@@ -140,6 +140,11 @@ new loads and the rerouted nets of combining lane 0 cost it at least 7 ps.
 The change therefore does cost margin on a path that closes today, though
 it still closes.
 
+The final layout, drawn by the release's picture script from final.odb, is
+release 1.0's to the eye, since the change is 140 cells among 63,873:
+
+.. image:: eco_routed_layout.png
+
 5 Sign-off of the best route
 ----------------------------
 
