@@ -46,7 +46,7 @@ TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: eco_route eco_route_hold eco_route_run eco_route_splice eco_route_check eco_route_damaged eco_route_trial_db eco_route_trial eco_source eco_test groute_trace router_watch route_shift eco_trial_pins eco_trial_check eco_trial_windows eco_trial_reload eco_trial_inprocess all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
+.PHONY: eco_route eco_route_hold eco_route_run eco_route_splice eco_route_check eco_route_repair eco_route_damaged eco_route_trial_db eco_route_trial eco_source eco_test groute_trace router_watch route_shift eco_trial_pins eco_trial_check eco_trial_windows eco_trial_reload eco_trial_inprocess all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
 
 all: report
 
@@ -305,6 +305,36 @@ eco_route_check:
 	    $(call eco_route_step,check,--memory-floor $(ECO_FLOOR_GB),check_after)
 	$(ECO_HELD) markers --nets $(ECO_LIST) $(ECO_WORK)/report/eco_check_before.txt \
 	    $(ECO_WORK)/report/eco_check_after.txt | tee $(ECO_WORK)/eco_route_markers.log
+
+# Repair of the spliced database in a session where every net is regular
+# wiring. The nets that the checker's markers name lose their wires, the
+# nets that the router moved besides are listed, and the checker runs again
+# in windows around all of them.
+ECO_REPAIR_ITERATIONS ?= 12
+
+eco_route_repair:
+	test -f $(ECO_WORK)/eco_route_markers.log
+	cd $(ECO_WORK) && mv 6_2_eco_route.odb 6_2_eco_spliced.odb
+	python3 $(PROJECT)/eco/repair_list.py --held $(ECO_WORK)/eco_route_markers.log $(ECO_LIST) \
+	    $(ECO_WORK)/repair_nets.txt $(ECO_WORK)/repair_keepouts.txt
+	cd $(ECO_WORK) && ECO_ROUTE_STEP=repair ECO_DB=6_2_eco_spliced.odb ECO_NETS=repair_nets.txt \
+	    ECO_ROUTE_ITERATIONS=$(ECO_REPAIR_ITERATIONS) FLOW_HOME=$(FLOW_HOME) \
+	    $(PROJECT)/scripts/stage_run --times $(ECO_WORK)/stage_times.csv --log $(ECO_WORK)/eco_route_repair.log \
+	    --threads $(ECO_THREADS) --watch-router $(ROUTER_PATIENCE) -- \
+	    $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) $(PROJECT)/eco/route.tcl
+	$(ECO_HELD) compare --nets $(ECO_WORK)/repair_nets.txt --moved $(ECO_WORK)/repair_moved.txt \
+	    $(ECO_WORK)/repair_before.txt $(ECO_WORK)/repair_after.txt | tee $(ECO_WORK)/eco_route_compare_repair.log
+	sort -u $(ECO_LIST) $(ECO_WORK)/repair_nets.txt $(ECO_WORK)/repair_moved.txt > $(ECO_WORK)/repair_checked.txt
+	export ECO_CHECK_DB=$(abspath $(ECO_DB)) ECO_CHECK_LABEL=repair_before ECO_CHECK_MARGIN=$(ECO_CHECK_MARGIN) \
+	    ECO_NETS=$(ECO_WORK)/repair_checked.txt; cd $(ECO_WORK) && ECO_ROUTE_STEP=check FLOW_HOME=$(FLOW_HOME) \
+	    $(PROJECT)/scripts/stage_run --times $(ECO_WORK)/stage_times.csv --log $(ECO_WORK)/eco_route_check_repair_before.log \
+	    --threads $(ECO_THREADS) -- $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) $(PROJECT)/eco/route.tcl
+	export ECO_CHECK_DB=$(ECO_WORK)/6_2_eco_route.odb ECO_CHECK_LABEL=repair_after ECO_CHECK_MARGIN=$(ECO_CHECK_MARGIN) \
+	    ECO_NETS=$(ECO_WORK)/repair_checked.txt; cd $(ECO_WORK) && ECO_ROUTE_STEP=check FLOW_HOME=$(FLOW_HOME) \
+	    $(PROJECT)/scripts/stage_run --times $(ECO_WORK)/stage_times.csv --log $(ECO_WORK)/eco_route_check_repair_after.log \
+	    --threads $(ECO_THREADS) -- $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) $(PROJECT)/eco/route.tcl
+	$(ECO_HELD) markers --nets $(ECO_WORK)/repair_checked.txt $(ECO_WORK)/report/eco_check_repair_before.txt \
+	    $(ECO_WORK)/report/eco_check_repair_after.txt | tee $(ECO_WORK)/eco_repair_markers.log
 
 # Each check must fail on a damaged copy: the held DEF with one wire 1 nm
 # longer, the spliced database with one held wire removed, the listed nets
@@ -612,35 +642,47 @@ eco_equiv: $(ECO_BUILD)/6_1_eco_place.odb
 # net of the release held as it is.
 eco_routed: $(ECO_BUILD)/route/6_2_eco_route.odb
 
-# Where the route, or the checker after the splice, leaves markers against
-# held nets, those nets join the list and the route runs again, so that they
-# can make way, in up to three rounds. When only the checker's markers are
-# left after the last round, its spliced database goes on as the best routed
-# one and the check's verdict, which the own checks read, stays FAIL.
+# Where the router leaves markers against held nets, those nets join the
+# list and the route runs again, so that they can make way, in up to three
+# rounds. The router passes corners between its wires and held ones, which
+# it takes as fixed, so once the router ends clean, or after the last round,
+# the spliced database is repaired in a session where every net is regular
+# wiring: the nets that the checker's markers name are routed again there.
 ECO_ROUTE_LIST    := $(ECO_BUILD)/report/eco_nets_route.txt
 ECO_ROUTE_VERDICT := $(ECO_BUILD)/report/eco_route_verdict.txt
 ECO_ROUNDS        ?= 3
 ECO_ROUTE_THREADS ?= 8
+ECO_REPAIR_THREADS ?= 12
 
 $(ECO_BUILD)/stamps/route.md5: $(ECO_BUILD)/6_1_eco_place.odb FORCE
-	$(call stamp,$< $(ECO_TCL)/route.tcl $(ECO_TCL)/held_nets.py $(ECO_TCL)/neighbours.py)
+	$(call stamp,$< $(ECO_TCL)/route.tcl $(ECO_TCL)/held_nets.py $(ECO_TCL)/neighbours.py $(ECO_TCL)/repair_list.py)
 
 $(ECO_BUILD)/route/6_2_eco_route.odb: $(ECO_BUILD)/stamps/route.md5
 	cp $(ECO_BUILD)/report/eco_nets_reroute.txt $(ECO_ROUTE_LIST)
 	rm -rf $(ECO_BUILD)/route $(ECO_BUILD)/route_round_* $(ECO_ROUTE_VERDICT)
+	route="$(MAKE) ECO_DB=$(ECO_BUILD)/6_1_eco_place.odb ECO_NETS=$(ECO_ROUTE_LIST) ECO_WORK=$(ECO_BUILD)/route \
+	    ECO_ITERATIONS=7 ECO_THREADS=$(ECO_ROUTE_THREADS)"; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	    if $(MAKE) eco_route ECO_DB=$(ECO_BUILD)/6_1_eco_place.odb ECO_NETS=$(ECO_ROUTE_LIST) ECO_WORK=$(ECO_BUILD)/route \
-	        ECO_ITERATIONS=7 ECO_THREADS=$(ECO_ROUTE_THREADS); then \
+	    if $$route eco_route; then \
 	        echo "PASS: 0 router markers and no new checker marker in round $$round" > $(ECO_ROUTE_VERDICT); exit 0; fi; \
-	    report=$(ECO_BUILD)/route/eco_route_markers.log; \
-	    test -f $$report || report=$$(ls -v $(ECO_BUILD)/route/report/eco_route_drc.rpt-* | tail -1); \
-	    if [ $$round = $(ECO_ROUNDS) ] && [ -f $(ECO_BUILD)/route/eco_route_markers.log ]; then \
-	        echo "FAIL: round $$round, $$(head -1 $$report)" > $(ECO_ROUTE_VERDICT); \
-	        cat $(ECO_ROUTE_VERDICT); exit 0; fi; \
+	    if [ -f $(ECO_BUILD)/route/eco_route_markers.log ]; then break; fi; \
+	    if [ $$round = $(ECO_ROUNDS) ]; then \
+	        test -f $(ECO_BUILD)/route/routed.def || exit 1; \
+	        $$route eco_route_splice; \
+	        $$route eco_route_check || true; \
+	        test -f $(ECO_BUILD)/route/eco_route_markers.log || exit 1; \
+	        break; fi; \
+	    report=$$(ls -v $(ECO_BUILD)/route/report/eco_route_drc.rpt-* | tail -1); \
 	    python3 $(ECO_TCL)/neighbours.py $$report $(ECO_ROUTE_LIST) || exit 1; \
 	    mv $(ECO_BUILD)/route $(ECO_BUILD)/route_round_$$round; \
 	done; \
-	echo "the ECO route ended with router markers after $(ECO_ROUNDS) rounds"; exit 1
+	if $$route ECO_THREADS=$(ECO_REPAIR_THREADS) eco_route_repair; then \
+	    echo "PASS: round $$round spliced, repaired, 0 router markers and no new checker marker" > $(ECO_ROUTE_VERDICT); \
+	else \
+	    echo "FAIL: round $$round spliced and repaired, $$(head -1 $(ECO_BUILD)/route/eco_repair_markers.log)" \
+	        > $(ECO_ROUTE_VERDICT); \
+	fi; \
+	cat $(ECO_ROUTE_VERDICT); test -f $(ECO_BUILD)/route/6_2_eco_route.odb
 
 eco_final: $(ECO_BUILD)/final.odb
 

@@ -456,6 +456,11 @@ def compare(args):
             print(f"    lost   {' '.join(shape)}")
         for shape in list(new)[:3]:
             print(f"    gained {' '.join(shape)}")
+    if args.moved:
+        with open(args.moved, "w") as channel:
+            channel.write("".join(name + "\n" for name in changed))
+        print(f"compare: {len(changed)} nets off the list changed, written to {args.moved}")
+        return 0
     if changed:
         print(f"compare: FAIL, {len(changed)} held nets changed")
         return 1
@@ -525,6 +530,7 @@ def main():
     command.add_argument("output")
     command = commands.add_parser("compare")
     command.add_argument("--nets", required=True)
+    command.add_argument("--moved", help="list the changed nets off the list here instead of failing on them")
     command.add_argument("before")
     command.add_argument("after")
     command = commands.add_parser("markers")

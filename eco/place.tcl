@@ -36,6 +36,84 @@ foreach inst $added {
 puts "new cells: [llength $added]"
 
 # ----------------------------------------------------------------------------
+# Tap buffers
+# ----------------------------------------------------------------------------
+
+# New logic that reads a release net loads it and draws its route towards
+# the new cells. On lane 0's output saturation the clip detect cost 38 ps
+# that way. A release net with new logic loads and less than 100 ps of setup
+# slack at SS (placement estimate, new loads included) therefore drives
+# them through a buffer placed by the release pin nearest to them.
+set tap_slack 100
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set taps 0
+foreach net [$block getNets] {
+    if {![dict exists $release_nets [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set new_loads {}
+    set release_pins {}
+    set new_driver 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $release_cells [$inst getName]]} {
+            lappend release_pins $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set new_driver 1
+        } elseif {[[$iterm getMTerm] getName] ni {CLK SE SI}} {
+            lappend new_loads $iterm
+        }
+    }
+    if {$new_driver || ![llength $new_loads] || ![llength $release_pins]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+    puts [format "tap %-56s %3d new loads, slack %.1f ps" [$net getName] [llength $new_loads] $slack]
+    if {$slack >= $tap_slack} continue
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $new_loads {
+        set inst [$iterm getInst]
+        if {[dict exists $estimates $inst]} {
+            lassign [dict get $estimates $inst] x y
+        } else {
+            lassign [box_centre [$inst getBBox]] x y
+        }
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set load_x [expr {$sum_x / [llength $new_loads]}]
+    set load_y [expr {$sum_y / [llength $new_loads]}]
+    set nearest ""
+    foreach iterm $release_pins {
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $iterm
+            set best $distance
+        }
+    }
+
+    set buffer [odb::dbInst_create $block $tap_master eco_tap_$taps]
+    set output [odb::dbNet_create $block eco_tap_net_$taps]
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [box_centre [[$nearest getInst] getBBox]] x y
+    $buffer setLocation [expr {$x - $x % $site_width}] [expr {$y - [$tap_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set estimates $buffer [list $x $y]
+    lappend added $buffer
+    incr taps
+}
+puts "tap buffers: $taps"
+
+# ----------------------------------------------------------------------------
 # Slew and load of the new nets
 # ----------------------------------------------------------------------------
 
@@ -44,9 +122,8 @@ puts "new cells: [llength $added]"
 # set dont_touch so that only new logic changes. Release cells stay free,
 # since a buffer can't be put in front of a dont_touch load, and any of them
 # that repair_design resizes gets its master back.
-set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+
 set held {}
 foreach net [$block getNets] {
     if {[dict exists $release_nets [$net getName]] && ![$net isDoNotTouch]} {
@@ -55,6 +132,20 @@ foreach net [$block getNets] {
     }
 }
 repair_design -slew_margin 20 -cap_margin 20
+
+# The tap buffers lengthen the clip detects, whose new cells are sized and
+# buffered for setup here, with release cells held as they are. The
+# placement estimate read release paths up to 5 ps above sign-off, hence
+# the margin.
+set frozen_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $release_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend frozen_cells $inst
+    }
+}
+repair_timing -setup -setup_margin 30 -max_utilization 70
+foreach inst $frozen_cells { $inst setDoNotTouch 0 }
 
 # The changed s_axil_rdata cones lost the release's hold buffers that sat
 # inside them. Hold is repaired on the new nets only, with a margin for the
@@ -149,6 +240,7 @@ set touched [dict create]
 foreach name [concat $added_names $moved] { dict set touched $name 1 }
 set reroute {}
 set current [dict create]
+set kinds [dict create new 0 clock 0 scan 0 logic 0 fewer 0 moved 0]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
@@ -161,6 +253,20 @@ foreach net [$block getNets] {
                 set changed 1
                 break
             }
+        }
+        if {$changed} { dict incr kinds moved }
+    } elseif {![dict exists $release_nets $name]} {
+        dict incr kinds new
+    } else {
+        set gained [lmap pin $pins { if {$pin in [dict get $release_nets $name]} continue; set pin }]
+        if {![llength $gained]} {
+            dict incr kinds fewer
+        } elseif {[$net getSigType] eq "CLOCK" || [lsearch -glob $gained */CLK] >= 0} {
+            dict incr kinds clock
+        } elseif {[lsearch -regexp $gained {/(SI|SE)$}] >= 0} {
+            dict incr kinds scan
+        } else {
+            dict incr kinds logic
         }
     }
     if {$changed} { lappend reroute $name }
@@ -188,6 +294,12 @@ puts $summary [format "%-22s %6d" "cells added"     [llength $added_names]]
 puts $summary [format "%-22s %6d" "cells removed"   [llength $removed]]
 puts $summary [format "%-22s %6d" "cells moved"     [llength $moved]]
 puts $summary [format "%-22s %6d" "nets to reroute" [llength $reroute]]
+puts $summary [format "%-22s %6d" "  new nets"        [dict get $kinds new]]
+puts $summary [format "%-22s %6d" "  clock, new loads"  [dict get $kinds clock]]
+puts $summary [format "%-22s %6d" "  scan, new loads"   [dict get $kinds scan]]
+puts $summary [format "%-22s %6d" "  logic, new loads"  [dict get $kinds logic]]
+puts $summary [format "%-22s %6d" "  loads removed"     [dict get $kinds fewer]]
+puts $summary [format "%-22s %6d" "  on moved cells"    [dict get $kinds moved]]
 puts $summary [format "%-22s %6d" "  over new cells"  [llength $crossing]]
 puts $summary [format "%-22s %6d" "nets removed"    [llength $nets_gone]]
 close $summary

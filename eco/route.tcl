@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 
 set step $::env(ECO_ROUTE_STEP)
-if {$step ni {export held route splice damage check}} {
-    error "ECO_ROUTE_STEP must be export, held, route, splice, damage or check, not '$step'"
+if {$step ni {export held route splice repair damage check}} {
+    error "ECO_ROUTE_STEP must be export, held, route, splice, repair, damage or check, not '$step'"
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out      report
@@ -192,6 +192,15 @@ if {$step eq "route"} {
         }
         close $channel
         puts "eco route: $count keep-outs"
+    }
+
+    # Trial only: the router passes corners against held wires, which it
+    # takes as fixed, but checks a non-default spacing against them.
+    if {[info exists ::env(ECO_ROUTE_SPACING)] && $::env(ECO_ROUTE_SPACING) ne ""} {
+        set spacing $::env(ECO_ROUTE_SPACING)
+        create_ndr -name eco_corner -spacing "M2 $spacing M3 $spacing" -width "M2 0.018 M3 0.018"
+        foreach name $names { assign_ndr -ndr eco_corner -net $name }
+        puts "eco route: spacing $spacing um on M2 and M3 for [llength $names] nets"
     }
 
     set begin [now]
@@ -463,6 +472,59 @@ if {$step eq "splice"} {
     dump_shapes spliced_shapes.txt
     if {$open_nets} { error "eco route: $open_nets listed nets open on the spliced database" }
     if {$violations} { error "eco route: $violations antenna violations on the spliced database" }
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The spliced database is routed again in one session in which every net is
+# regular wiring, clock nets with their non-default rules, so that the router
+# checks both sides of each corner. Only the nets that the checker's markers
+# name lose their wires. The router may still rip up others at its markers,
+# so the shapes before and after are compared net by net.
+if {$step eq "repair"} {
+    read_db $::env(ECO_DB)
+    set block [ord::get_db_block]
+    set names [read_list $::env(ECO_NETS)]
+    dump_shapes repair_before.txt
+
+    # New nets have no guides in the spliced database, and the incremental
+    # global route does not take up nets that only lost their wires, so the
+    # global route runs whole once the freed nets have lost them.
+    set begin [now]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco repair: no net $name" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -allow_congestion
+    set guideless [lmap name $names {
+        if {[llength [[$block findNet $name] getGuides]]} continue
+        set name
+    }]
+    if {[llength $guideless]} { error "eco repair: no guides on [join [lrange $guideless 0 9] {, }]" }
+    puts "eco repair: [llength $names] nets freed, global route [minutes $begin] min"
+
+    set begin [now]
+    detailed_route \
+        -output_drc            $out/eco_repair_drc.rpt \
+        -drc_report_iter_step  1 \
+        -droute_end_iter       $::env(ECO_ROUTE_ITERATIONS) \
+        -verbose               1
+    puts "eco repair: detailed route [minutes $begin] min"
+
+    write_db 6_2_eco_route.odb
+    dump_shapes repair_after.txt
+    set unrouted [unrouted_nets]
+    set markers [route_markers $out/eco_repair_drc.rpt]
+    puts "eco repair: [llength $unrouted] nets without wires, $markers router markers"
+    if {[llength $unrouted]} { error "eco repair: no wires on [join [lrange $unrouted 0 9] {, }]" }
+    if {$markers} { error "eco repair: $markers router markers" }
     exit 0
 }
 

@@ -141,4 +141,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 400
+max    = 700
