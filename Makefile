@@ -580,7 +580,7 @@ ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
 eco_stage = cd $(ECO_BUILD) && $(3) BUILD=$(ECO_BUILD) RELEASE=$(BUILD) $(ECO_RUN) --log $(ECO_BUILD)/$(1).log \
     --threads $(ECO_THREADS) -- $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) $(ECO_TCL)/$(2)
 
-.PHONY: eco_synth eco_netlist eco_place eco_check eco_scan_shift eco_equiv eco_routed eco_final eco_gds eco_final_checks eco_signoff \
+.PHONY: eco_synth eco_netlist eco_place eco_check eco_scan_shift eco_equiv eco_routed eco_final eco_gds eco_final_checks eco_signoff eco_margin eco_picture \
     eco_views eco_views_check
 
 $(ECO_BUILD)/stamps/synth.md5: FORCE
@@ -731,6 +731,38 @@ ECO_CHECK_VIEWS = THREADS=$(THREADS) $(PROJECT)/scripts/check_views --build $(EC
 
 eco_views_check: $(ECO_BUILD)/views/lauter_ss.lib
 	$(ECO_CHECK_VIEWS) files abstract gds liberty netlist 2>&1 | tee $(ECO_BUILD)/7_views_check.log
+
+eco_picture: $(ECO_BUILD)/report/routed_layout.png
+
+$(ECO_BUILD)/report/routed_layout.png: $(ECO_BUILD)/final.odb $(TCL)/open.tcl $(TCL)/picture.tcl $(TCL)/picture.py $(TCL)/routed_picture.py
+	cd $(ECO_BUILD) && BUILD=$(ECO_BUILD) PICTURE_DB=final.odb PICTURE_CELLS=report/routed_cells.txt \
+	    PICTURE_WIRES=report/routed_wires.txt $(OPENROAD) -exit -no_init -threads $(THREADS) $(TCL)/picture.tcl \
+	    > $(ECO_BUILD)/6_picture.log 2>&1
+	python3 $(TCL)/routed_picture.py $(ECO_BUILD)/report/routed_cells.txt $(ECO_BUILD)/report/routed_wires.txt $@
+
+# Setup slack of every endpoint at SS on both final layouts, then the worst
+# paths of the release endpoints that the ECO costs more than 2 ps, with the
+# changed nets, added cells and clock shifts on each
+ECO_MARGIN     := $(ECO_BUILD)/margin
+ECO_MARGIN_RUN  = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) $(ECO_TCL)/margin.tcl
+
+eco_margin: $(ECO_BUILD)/final.odb
+	mkdir -p $(ECO_MARGIN)
+	BUILD=$(BUILD) MARGIN_OUT=$(ECO_MARGIN)/release.tsv $(ECO_MARGIN_RUN) > $(ECO_MARGIN)/release.log
+	BUILD=$(ECO_BUILD) MARGIN_OUT=$(ECO_MARGIN)/eco.tsv $(ECO_MARGIN_RUN) > $(ECO_MARGIN)/eco.log
+	python3 eco/margin.py --release $(ECO_MARGIN)/release.tsv --eco $(ECO_MARGIN)/eco.tsv --threshold 2 \
+	    --list-out $(ECO_MARGIN)/lost.txt --out $(ECO_MARGIN)/first_pass.txt
+	BUILD=$(BUILD) MARGIN_OUT=$(ECO_MARGIN)/release.tsv MARGIN_PATHS=$(ECO_MARGIN)/lost.txt $(ECO_MARGIN_RUN) \
+	    > $(ECO_MARGIN)/release_paths.log
+	BUILD=$(ECO_BUILD) MARGIN_OUT=$(ECO_MARGIN)/eco.tsv MARGIN_PATHS=$(ECO_MARGIN)/lost.txt $(ECO_MARGIN_RUN) \
+	    > $(ECO_MARGIN)/eco_paths.log
+	sort -u $(ECO_BUILD)/report/eco_nets_route.txt $(wildcard $(ECO_BUILD)/route/repair_nets.txt $(ECO_BUILD)/route/repair_moved.txt) \
+	    > $(ECO_MARGIN)/nets.txt
+	python3 eco/margin.py --release $(ECO_MARGIN)/release.tsv --eco $(ECO_MARGIN)/eco.tsv \
+	    --rel-paths $(ECO_MARGIN)/release.tsv.paths --paths $(ECO_MARGIN)/eco.tsv.paths \
+	    --nets $(ECO_MARGIN)/nets.txt --cells $(ECO_BUILD)/report/eco_cells_added.txt \
+	    --removed $(ECO_BUILD)/report/eco_cells_removed.txt --threshold 2 --out $(ECO_BUILD)/report/eco_margin.txt
+	head -40 $(ECO_BUILD)/report/eco_margin.txt
 
 eco_signoff: $(ECO_BUILD)/final.gds
 	status=0; \

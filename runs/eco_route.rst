@@ -267,21 +267,83 @@ markers named stalled with either schedule, so the rounds stop at three.
 The 383-net route shared the machine with a full detailed route, which
 lengthened its minutes.
 
-6 Open items
+6 Repair of the spliced database
+--------------------------------
+
+Three routes were tried against the corners that the router passes, each
+on ECO run E1.1's layout in a folder of its own. The nets to free were the
+185 that the sign-off's routing check named on E1.1's final database (47
+of the route's list, 138 held), since that run's checker lists had been
+deleted. The final database carries E1.1's spliced wiring unchanged, with
+three cells swapped to a faster Vt.
+
+.. table:: Trials against the corner markers
+
+   ==============================  ==========================================  =======  =====  ==========================
+   Trial                           Markers by iteration                        Minutes  GB     Result
+   ==============================  ==========================================  =======  =====  ==========================
+   repair, incremental global      1,187, 135, 65, 4, 4, 0                     46.9     22.3   21 new nets without
+   route, 8 threads                                                                            guides, left unrouted
+   repair, whole global route      1,574, 156, 67, 4, 3, 3, 0                  46.0     22.5   0 markers, every net
+   after freeing, 8 threads                                                                    routed, 51 others moved
+   spacing of 0.02 um on M2 and    6,184 at 80% of the first iteration         26       10.1   stopped
+   M3 for the 449 listed nets of                                                               
+   E1.2's first round, 6 threads
+   ==============================  ==========================================  =======  =====  ==========================
+
+The repair reads the spliced database into one session in which every net
+is regular wiring, clock nets with their non-default rules, takes the wires
+off the named nets and routes the die with the stock schedule, which leaves
+every other net's wires as they are unless a marker lies on them. The
+incremental global route takes up only nets whose pins change, so the new
+nets, which have no guides in the spliced database, were left without
+wires in the first trial. The second frees the nets first and then runs the
+global route whole, which routes only nets without wires, and routed all
+185. The router moved 51 other nets at its markers, 12 of them clock nets
+(among them the trunks clk, clk_regs, clknet_0_clk and clknet_0_axil_clk),
+as the tool notes warn. ``signoff run signoff/lauter_eco.toml --only
+routing`` on that database passed every item (671 s): the only failing item
+was the pending row of the corner markers, which then had nothing to cover.
+Its DRC was not run.
+
+The non-default spacing of 0.02 um, the corner-to-corner rule of M2 and M3,
+is checked against fixed metal, but it also keeps every listed net off the
+track next to any other wire, since M2 and M3 lines stand 0.018 um apart.
+Its first iteration reached 6,184 markers at 80%, against 1,456 for the
+whole first iteration of the same list and held DEF without the rule, and
+was stopped. Placing the new cells on sites clear of held M1 and M2 wiring
+was not tried, since the repair met the goal.
+
+``make eco_routed`` now ends with the repair (``eco_route_repair``) once a
+round's route ends without router markers, or after the last round. Its
+list is every net that the checker's markers after the splice name
+(``eco/repair_list.py --held``), it runs at 12 threads, and the nets that
+the router moved besides are listed (``eco/held_nets.py compare --moved``).
+The checker then runs again in windows around the route's list, the freed
+nets and the moved ones, on the placed and on the repaired database, and
+the route passes when it finds no new marker and none on those nets.
+
+7 Open items
 ------------
 
 - The held clock nets lose their non-default rule in the scratch session,
   where special wiring carries none, so the router keeps only the default
-  spacing to them. The checker after the splice, which sees the rule again,
-  is the guard. The trial had no route next to a trunk to show it.
+  spacing to them. The checker after the splice reads the rules from the
+  database again, and the repair, in which the clock nets keep their
+  rules, routes again every net that its markers name. A break of a rule
+  that the checker does not mark would stay, and none was looked for
+  separately.
 - Timing of the spliced database, its fill, GDS and sign-off DRC and LVS
   were not run. The connectivity check covers only the listed nets.
 - No schedule or list has brought the ECO of release 1.1 to 0 router
-  markers within three iterations (section 5).
+  markers within three iterations (section 5). E1.2's third round needed
+  5, and its repair 4.
 - After the splice the checker marks corners and line ends between new and
-  held wires that the router, to which the held wires are fixed, passes:
-  129 on release 1.1's best route, and the sign-off's routing check and DRC
-  mark the same corners. Freeing the named held nets for a fourth round
-  stalled at 10 markers, and rerouting the named ECO nets with keep-outs at
-  the markers stalled at 29, 16 of them against the keep-outs (record
-  Release 1.1 ECO run, section 6).
+  held wires that the router, to which the held wires are fixed, passes
+  (156 in ECO run E1.2). The repair of section 6 routes their nets again,
+  and E1.2's layout then passes the sign-off's routing check and DRC. The
+  checker still finds 2 corner spacing markers between regular nets and 17
+  end-of-line markers on single nets after the repair, so the route check
+  fails (record Release 1.1 ECO run E1.2, section 3).
+- The repair's router moves neighbours at its markers, the clk and clk_regs
+  trunks among them (74 nets in E1.2, 51 in the trial).

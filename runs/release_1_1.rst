@@ -1,6 +1,9 @@
 Release 1.1 ECO run
 ===================
 
+This record gives ECO run E1.1, whose layout failed its sign-off. ECO run
+E1.2 replaced it (record Release 1.1 ECO run E1.2).
+
 Release 1.1 adds the STATUS flags OUTPUT_CLIP and WEIGHT_CLIP and ID version
 2 (interface specification, section 5) as an ECO on release 1.0's final
 layout (plan, section 13). This record gives the ECO run on the release
@@ -140,10 +143,9 @@ new loads and the rerouted nets of combining lane 0 cost it at least 7 ps.
 The change therefore does cost margin on a path that closes today, though
 it still closes.
 
-The final layout, drawn by the release's picture script from final.odb, is
-release 1.0's to the eye, since the change is 140 cells among 63,873:
-
-.. image:: eco_routed_layout.png
+The final layout, drawn by the release's picture script from final.odb, was
+release 1.0's to the eye, since the change is 140 cells among 63,873. The
+picture in runs/ is now ECO run E1.2's (record Release 1.1 ECO run E1.2).
 
 5 Sign-off of the best route
 ----------------------------

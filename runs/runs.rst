@@ -63,6 +63,8 @@ R1.0   LVT RVT         signoff  +16.3     0           +4.5      0         0     
 E1.1   LVT RVT         routed   -3.5      -6.8        +4.9      0         0          not run     not run
 E1.1   LVT RVT         eco      +11.7     0           +4.9      0         0          not run     not run
 E1.1   LVT RVT         signoff  +11.7     0           +4.9      0         35         8,899       7.56
+E1.2   LVT RVT         routed   +16.2     0           +5.7      0         0          not run     not run
+E1.2   LVT RVT         signoff  +16.2     0           +5.7      0         0          8,903       7.56
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -104,6 +106,12 @@ around the held release wiring and finished stage by stage (record Release
 threshold swaps of three new cells, and its sign-off row counts the DRC
 markers of the sign-off's sampled windows, all corner-to-corner spacing.
 
+Run E1.2 is the same ECO with tap buffers on the release nets that the
+clip detects read and a repair of the spliced route in which every net is
+regular wiring (record Release 1.1 ECO run E1.2). Its routed row is the
+repaired database on extracted routes, where no swap was needed, and its
+sign-off row counts the DRC markers of the sampled windows.
+
 Releases
 ========
 
@@ -113,6 +121,6 @@ Each release is one commit of main, signed off by the run given here.
 Release  Commit   Runs                              Verdict                          Date
 =======  =======  ================================  ===============================  ==========
 1.0      45d9af2  run 15, release run R1.0          SIGNOFF PASS lauter, 29 passed   2026-12-24
-1.1      none     ECO run E1.1                      SIGNOFF FAIL lauter-eco, 26      not released
-                                                    passed
+1.1      a7b868a  ECO run E1.2 (E1.1 failed)        SIGNOFF PASS lauter-eco, 29      2026-12-24
+                                                    passed; no clean run yet
 =======  =======  ================================  ===============================  ==========

@@ -24,10 +24,10 @@ the integration notes in [doc/integration.rst](doc/integration.rst), and the rev
 Release 1.1 adds two sticky STATUS flags, OUTPUT_CLIP and WEIGHT_CLIP, and ID version 2 as an ECO
 on release 1.0's layout (section Release 1.1 below). Its specification is in the interface document,
 and its RTL, model and test changes are the patches in eco/patches, which `make eco_source` applies
-to a copy. Release 1.1 is **not signed off**: its layout passes every timing, power, equivalence and
-function check of `signoff run signoff/lauter_eco.toml`, but the sign-off's routing and DRC checks
-find corner-to-corner spacing violations between new wires and release wires (record Release 1.1
-ECO run).
+to a copy. Release 1.1 signs off: ECO run E1.2 on release 1.0's final layout, made with the
+scripts of commit a7b868a, ended `SIGNOFF PASS lauter-eco` with 29 checks passed, and its setup
+slack at SS is within 0.1 ps of release 1.0's (record Release 1.1 ECO run E1.2). The ECO's own route
+check still fails, and a clean `make signoff` of both releases has not yet run (Open items).
 
 ## Targets
 
@@ -63,30 +63,34 @@ specification's uncertainty.
 
 ## Release 1.1
 
-Release 1.1 is made by `make eco_routed eco_final eco_gds eco_signoff` on release 1.0's final
-database (plan, section 13). The table gives its sign-off figures next to release 1.0's, from the
-ECO run of the record Release 1.1 ECO run; the figures that both releases share with the same value
-are left out.
+Release 1.1 is made by `make eco_place eco_routed eco_final eco_gds eco_signoff` on release 1.0's
+final database (plan, section 13). The table gives the sign-off figures of ECO run E1.2 next to
+release 1.0's (record Release 1.1 ECO run E1.2); the figures that both releases share with the same
+value are left out.
 
 | Figure | Limit | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| Setup at SS | 0 ps | +11.7 ps (combining lane 0, sum_data[51]) | +16.3 ps |
-| Hold at FF | 0 ps | +4.9 ps | +4.5 ps |
-| Power at TT | none | 64.98 mW | 64.93 mW |
+| Setup at SS | 0 ps | +16.2 ps (recursion lane 1, as in release 1.0) | +16.3 ps |
+| Hold at FF | 0 ps | +5.7 ps | +4.5 ps |
+| Power at TT | none | 64.99 mW | 64.93 mW |
 | Static IR drop | 2% per rail | 1.41% | 1.41% |
-| Placed cells | about 50,000 | 63,873 | 63,754 |
-| Wire length | none | 401,373 um | 398,833 um |
+| Placed cells | about 50,000 | 63,926 | 63,754 |
+| Wire length | none | 401,354 um | 398,833 um |
+| Clock skew, port skew | sign-off bars | 53.8 ps, 20.2 ps | 55.3 ps, 18.1 ps |
 | Scan chains | shifting | 7,423 flops in 16 chains, 0 mismatches | 7,409 |
 | Mutants | sign-off bars | 30 of 30, control 18 of 20 | 29 of 30, 18 of 20 |
-| Cells added, removed, moved | 200, 40, 0 (plan, section 13) | 140, 21, 0 | |
-| Nets rerouted | 400 (plan, section 13) | 416, missed | |
-| ECO route | 0 markers within 3 router iterations | 0 after 7 iterations, missed | |
-| Routing and DRC | no marker | 114 corner spacing markers of the routing check, 35 M2.S.6 and M3.S.6 in the DRC's sampled windows | 0 |
+| Cells added, removed, moved | 200, 40, 0 (plan, section 13) | 193, 21, 0 | |
+| Nets rerouted | 700 (plan, section 13) | 662 | |
+| Routing and DRC | no marker | 0 and 0 | 0 and 0 |
+| ECO route | 0 router markers within 3 iterations | 0 after 5 iterations, then the repair after 4, missed | |
 
-The ECO's sign-off ends SIGNOFF FAIL with 26 checks passed and routing, drc, goals and record
-failed. The own checks on its layout pass, apart from the route check after the splice, and its
-hand-off views, built by `make eco_views`, were read back by scripts/check_views. The misses stand
-in signoff/pending.
+The clip detects read nets on the release's slowest paths, so a release net with new logic loads
+and under 100 ps of slack drives them through a tap buffer, and the route around held wiring is
+repaired in a session where every net is regular wiring, since the router passes corners against
+held wires. The own checks on the layout pass apart from the route check after the repair, whose
+checker marks 2 corners and 17 line ends that the sign-off's routing check and DRC do not. 2,930
+release endpoints lost more than 2 ps at SS, each keeping 30.2 ps or more, and
+runs/release_1_1_margin.txt lists them with their causes.
 
 ## RTL freeze
 
@@ -202,12 +206,14 @@ final.odb, 1_synth.v and chain tables, and the results go to build/eco/flow.
 |---|---|
 | `make eco_synth` | netlist of the patched RTL (eco/patches), with the release's synthesis settings |
 | `make eco_netlist` | 6_0_eco_netlist.odb: new and changed register cones copied into the release database, dead logic removed, new flops stitched and clocked, chain tables |
-| `make eco_place` | 6_1_eco_place.odb and 6_1_eco_place.v: new cells placed with every release cell locked; lists of added, removed and moved cells and of nets to reroute under report/ |
+| `make eco_place` | 6_1_eco_place.odb and 6_1_eco_place.v: new cells placed with every release cell locked, tap buffers on release nets that new logic reads, new cells sized for setup; lists of added, removed and moved cells and of nets to reroute under report/ |
 | `make eco_check` | placement check and estimated timing of the ECO and of the release, report/eco_timing.txt and report/release_timing.txt |
 | `make eco_scan_shift` | scan shift simulation of the ECO netlist with its chain tables |
 | `make eco_equiv` | sign-off equivalence of the ECO's final layout with the patched RTL's netlist (signoff/lauter_eco.toml) |
-| `make eco_routed` | route/6_2_eco_route.odb: the nets of report/eco_nets_reroute.txt routed with every other net held, and the held nets that markers name added in up to three rounds; report/eco_route_verdict.txt |
+| `make eco_routed` | route/6_2_eco_route.odb: the nets of report/eco_nets_reroute.txt routed with every other net held, the held nets that router markers name added in up to three rounds, then the nets that the checker's markers name routed again with every net regular wiring; report/eco_route_verdict.txt |
 | `make eco_final`, `make eco_gds` | final.odb, final.def, final.v, final.spef, chain tables and routed timing, with new cells on paths under 10 ps made one threshold step faster; final.gds |
+| `make eco_margin` | report/eco_margin.txt: release endpoints that lost more than 2 ps of setup at SS, with the changed nets, added cells and clock shifts on each path |
+| `make eco_picture` | report/routed_layout.png of the ECO's final layout |
 | `make eco_views`, `make eco_views_check` | hand-off views of the ECO's layout under views/, read back against it and its sign-off |
 | `make eco_final_checks` | the own checks on the ECO's final layout with the patched copy's scripts |
 | `make eco_signoff` | those checks and `signoff run signoff/lauter_eco.toml`; `make signoff` runs it after the release |
@@ -238,13 +244,15 @@ new is copied.
   held (`make eco_routed`), which routed six trial buffers to 0 markers in 2 iterations. The check
   in the session of the first route was stopped for memory and not run again, and the ECO in that
   session was not tried.
-- Release 1.1 is not signed off. Its best route, 398 nets routed around held release wiring in three
-  rounds, ends at 0 router markers after 7 iterations against a target of 3, and reroutes 416 nets
-  against the plan's 400. The router, to which the held wires are fixed, passes corners that the
-  sign-off's routing check (114) and DRC (M2.S.6 and M3.S.6) then mark. A fourth round that freed
-  the held nets named in those markers stalled at 10 markers (records ECO route around held wiring,
-  section 5, and Release 1.1 ECO run). A clean `make signoff` of both releases was begun and stopped
-  during release 1.0's detailed route to free the machine for the ECO's routes, so it has not run.
+- Release 1.1's route check fails: after the repair the router's checker finds 2 corner spacing
+  markers between regular nets and 17 end-of-line markers on single nets, which the sign-off's
+  routing check and DRC do not mark, and the route needs 5 iterations and the repair 4 against a
+  target of 3 (signoff/pending; records ECO route around held wiring, section 6, and Release 1.1
+  ECO run E1.2). The repair moved 74 release nets besides those it freed, the clk and clk_regs
+  trunks among them, which cost 1,581 endpoints up to 5.7 ps.
+- A clean `make signoff` of both releases has not run. One was begun from a clean checkout and
+  stopped in release 1.0's detailed route to free the machine for the ECO's routes, so release 1.1
+  rests on ECO run E1.2, made stage by stage on release run R1.0's final database.
 - The five SRAMs are fakeram_256x64 abstracts with a typical-only timing view and an empty layout,
   so every SRAM timing, power and IR figure is an estimate, and the chip must supply real SRAMs.
 - The sign-off counts three proved mutants as survivors (26 of the main draw, 93 and 106 of the
