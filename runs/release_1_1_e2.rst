@@ -174,6 +174,12 @@ latencies), apart from the route check of section 3.
    coverage, lines and branches     99.07%, 98.35%                    the same
    ===============================  ================================  ==========
 
+``make eco_views`` then built the hand-off views from E1.2's final layout,
+one session a corner, and ``make eco_views_check`` read them back: files,
+abstract (510 pins), GDS (526 pin shapes), Liberty (954 port slacks within
+8 ps of the flat block at SS, TT and FF) and netlist (63,931 instances,
+SPEF on every loaded driver) all passed.
+
 6 Endpoints that lost setup margin
 ----------------------------------
 
