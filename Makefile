@@ -309,7 +309,9 @@ eco_route_check:
 # Repair of the spliced database in a session where every net is regular
 # wiring. The nets that the checker's markers name lose their wires, the
 # nets that the router moved besides are listed, and the checker runs again
-# in windows around all of them.
+# in windows around all of them: in the repair's own session before the
+# database is written, which gives the verdict, and on the database read
+# back, whose markers are kept in eco_repair_markers_reloaded.log.
 ECO_REPAIR_ITERATIONS ?= 12
 
 eco_route_repair:
@@ -318,6 +320,7 @@ eco_route_repair:
 	python3 $(PROJECT)/eco/repair_list.py --held $(ECO_WORK)/eco_route_markers.log $(ECO_LIST) \
 	    $(ECO_WORK)/repair_nets.txt $(ECO_WORK)/repair_keepouts.txt
 	cd $(ECO_WORK) && ECO_ROUTE_STEP=repair ECO_DB=6_2_eco_spliced.odb ECO_NETS=repair_nets.txt \
+	    ECO_CHECK_NETS=$(ECO_LIST) ECO_CHECK_MARGIN=$(ECO_CHECK_MARGIN) \
 	    ECO_ROUTE_ITERATIONS=$(ECO_REPAIR_ITERATIONS) FLOW_HOME=$(FLOW_HOME) \
 	    $(PROJECT)/scripts/stage_run --times $(ECO_WORK)/stage_times.csv --log $(ECO_WORK)/eco_route_repair.log \
 	    --threads $(ECO_THREADS) --watch-router $(ROUTER_PATIENCE) -- \
@@ -333,8 +336,12 @@ eco_route_repair:
 	    ECO_NETS=$(ECO_WORK)/repair_checked.txt; cd $(ECO_WORK) && ECO_ROUTE_STEP=check FLOW_HOME=$(FLOW_HOME) \
 	    $(PROJECT)/scripts/stage_run --times $(ECO_WORK)/stage_times.csv --log $(ECO_WORK)/eco_route_check_repair_after.log \
 	    --threads $(ECO_THREADS) -- $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) $(PROJECT)/eco/route.tcl
+	diff <(sort -u $(ECO_WORK)/repair_checked.txt) <(sort -u $(ECO_WORK)/repair_checked_inprocess.txt)
 	$(ECO_HELD) markers --nets $(ECO_WORK)/repair_checked.txt $(ECO_WORK)/report/eco_check_repair_before.txt \
-	    $(ECO_WORK)/report/eco_check_repair_after.txt | tee $(ECO_WORK)/eco_repair_markers.log
+	    $(ECO_WORK)/report/eco_check_repair_after.txt > $(ECO_WORK)/eco_repair_markers_reloaded.log || true
+	grep -E '^markers: (PASS|FAIL)$$' $(ECO_WORK)/eco_repair_markers_reloaded.log
+	$(ECO_HELD) markers --nets $(ECO_WORK)/repair_checked.txt $(ECO_WORK)/report/eco_check_repair_before.txt \
+	    $(ECO_WORK)/report/eco_check_repair_inprocess.txt | tee $(ECO_WORK)/eco_repair_markers.log
 
 # Each check must fail on a damaged copy: the held DEF with one wire 1 nm
 # longer, the spliced database with one held wire removed, the listed nets

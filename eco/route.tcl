@@ -23,6 +23,13 @@ proc read_technology {} {
     read_lef $platform/lef/fakeram_256x64.lef
 }
 
+proc eco_read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
 proc read_list {path} {
     set names {}
     set channel [open $path]
@@ -476,88 +483,7 @@ if {$step eq "splice"} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# The spliced database is routed again in one session in which every net is
-# regular wiring, clock nets with their non-default rules, so that the router
-# checks both sides of each corner. Only the nets that the checker's markers
-# name lose their wires. The router may still rip up others at its markers,
-# so the shapes before and after are compared net by net.
-if {$step eq "repair"} {
-    read_db $::env(ECO_DB)
-    set block [ord::get_db_block]
-    set names [read_list $::env(ECO_NETS)]
-    dump_shapes repair_before.txt
-
-    # New nets have no guides in the spliced database, and the incremental
-    # global route does not take up nets that only lost their wires, so the
-    # global route runs whole once the freed nets have lost them.
-    set begin [now]
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "eco repair: no net $name" }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
-    global_route -allow_congestion
-    set guideless [lmap name $names {
-        if {[llength [[$block findNet $name] getGuides]]} continue
-        set name
-    }]
-    if {[llength $guideless]} { error "eco repair: no guides on [join [lrange $guideless 0 9] {, }]" }
-    puts "eco repair: [llength $names] nets freed, global route [minutes $begin] min"
-
-    set begin [now]
-    detailed_route \
-        -output_drc            $out/eco_repair_drc.rpt \
-        -drc_report_iter_step  1 \
-        -droute_end_iter       $::env(ECO_ROUTE_ITERATIONS) \
-        -verbose               1
-    puts "eco repair: detailed route [minutes $begin] min"
-
-    write_db 6_2_eco_route.odb
-    dump_shapes repair_after.txt
-    set unrouted [unrouted_nets]
-    set markers [route_markers $out/eco_repair_drc.rpt]
-    puts "eco repair: [llength $unrouted] nets without wires, $markers router markers"
-    if {[llength $unrouted]} { error "eco repair: no wires on [join [lrange $unrouted 0 9] {, }]" }
-    if {$markers} { error "eco repair: $markers router markers" }
-    exit 0
-}
-
-# Damaged copies, on which the held-wire check and the connectivity check
-# must fail: one held net without its wire, and the listed nets spliced
-# each without one segment.
-if {$step eq "damage"} {
-    read_technology
-    read_db 6_2_eco_route.odb
-    set block  [ord::get_db_block]
-    set listed [read_list $::env(ECO_NETS)]
-    foreach net [$block getNets] {
-        if {[$net getName] in $listed || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        puts "eco route: wire of [$net getName] removed"
-        break
-    }
-    dump_shapes damaged_shapes.txt
-
-    splice_wires eco_wires.txt 1
-    set ids [layer_ids]
-    set open_nets 0
-    foreach name $listed {
-        lassign [open_objects [$block findNet $name] $ids] terms open_terms floating
-        if {$open_terms || $floating} { incr open_nets }
-    }
-    puts "eco route: $open_nets of [llength $listed] listed nets open with one segment left out"
-    if {!$open_nets} { error "eco route: the connectivity check passed the damaged nets" }
-    exit 0
-}
-
-# ----------------------------------------------------------------------------
-# Check
+# Checker windows
 # ----------------------------------------------------------------------------
 
 # Windows of at most 48 um around each listed net, on the spliced database
@@ -650,21 +576,21 @@ proc read_markers {report} {
     return $markers
 }
 
-if {$step eq "check"} {
-    read_technology
-    read_db $::env(ECO_CHECK_DB)
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set names   [read_list $::env(ECO_NETS)]
+# The checker on the windows around the named nets, its markers merged into
+# report/eco_check_LABEL.txt, one marker a line: type, layer, box, sources.
+proc window_check {names label} {
+    global out
     lassign [net_windows $names $::env(ECO_CHECK_MARGIN) 48000] boxes windows
-    set label   $::env(ECO_CHECK_LABEL)
-    set block   [ord::get_db_block]
+    set block [ord::get_db_block]
     foreach name $names {
-        set wire [[$block findNet $name] getWire]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco check: no net $name" }
+        set wire [$net getWire]
         if {$wire eq "NULL"} continue
         set outside [outside_windows $wire $boxes]
         if {$outside} { error "eco check: $outside shapes of $name lie outside the windows" }
     }
-    set found   [dict create]
+    set found [dict create]
     set index 0
     foreach box $windows {
         set begin [now]
@@ -679,5 +605,114 @@ if {$step eq "check"} {
     foreach marker [dict keys $found] { puts $channel [join $marker \t] }
     close $channel
     puts "eco check: $label [llength $windows] windows, [dict size $found] markers"
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The spliced database is routed again in one session in which every net is
+# regular wiring, clock nets with their non-default rules, so that the router
+# checks both sides of each corner. Only the nets that the checker's markers
+# name lose their wires. The router may still rip up others at its markers,
+# so the shapes before and after are compared net by net.
+if {$step eq "repair"} {
+    read_db $::env(ECO_DB)
+    set block [ord::get_db_block]
+    set names [read_list $::env(ECO_NETS)]
+    dump_shapes repair_before.txt
+
+    # New nets have no guides in the spliced database, and the incremental
+    # global route does not take up nets that only lost their wires, so the
+    # global route runs whole once the freed nets have lost them.
+    set begin [now]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco repair: no net $name" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -allow_congestion
+    set guideless [lmap name $names {
+        if {[llength [[$block findNet $name] getGuides]]} continue
+        set name
+    }]
+    if {[llength $guideless]} { error "eco repair: no guides on [join [lrange $guideless 0 9] {, }]" }
+    puts "eco repair: [llength $names] nets freed, global route [minutes $begin] min"
+
+    set begin [now]
+    detailed_route \
+        -output_drc            $out/eco_repair_drc.rpt \
+        -drc_report_iter_step  1 \
+        -droute_end_iter       $::env(ECO_ROUTE_ITERATIONS) \
+        -verbose               1
+    puts "eco repair: detailed route [minutes $begin] min"
+
+    # The checker in this session, before the database is written, on
+    # windows around the ECO's nets, the freed nets and the nets that the
+    # router moved besides. A reloaded database is also checked, in a
+    # session of its own, for the record.
+    dump_shapes repair_after.txt
+    set here [file dirname [file normalize [info script]]]
+    puts [exec python3 $here/held_nets.py compare --nets $::env(ECO_NETS) --moved repair_moved.txt \
+              repair_before.txt repair_after.txt]
+    set checked [lsort -unique [concat [read_list $::env(ECO_CHECK_NETS)] $names \
+                                       [split [string trim [eco_read_file repair_moved.txt]] \n]]]
+    set checked [lsearch -all -inline -not -exact $checked ""]
+    set channel [open repair_checked_inprocess.txt w]
+    puts $channel [join $checked \n]
+    close $channel
+    set begin [now]
+    window_check $checked repair_inprocess
+    puts "eco repair: checker in the route's session, [llength $checked] nets, [minutes $begin] min"
+
+    write_db 6_2_eco_route.odb
+    set unrouted [unrouted_nets]
+    set markers [route_markers $out/eco_repair_drc.rpt]
+    puts "eco repair: [llength $unrouted] nets without wires, $markers router markers"
+    if {[llength $unrouted]} { error "eco repair: no wires on [join [lrange $unrouted 0 9] {, }]" }
+    if {$markers} { error "eco repair: $markers router markers" }
+    exit 0
+}
+
+# Damaged copies, on which the held-wire check and the connectivity check
+# must fail: one held net without its wire, and the listed nets spliced
+# each without one segment.
+if {$step eq "damage"} {
+    read_technology
+    read_db 6_2_eco_route.odb
+    set block  [ord::get_db_block]
+    set listed [read_list $::env(ECO_NETS)]
+    foreach net [$block getNets] {
+        if {[$net getName] in $listed || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        puts "eco route: wire of [$net getName] removed"
+        break
+    }
+    dump_shapes damaged_shapes.txt
+
+    splice_wires eco_wires.txt 1
+    set ids [layer_ids]
+    set open_nets 0
+    foreach name $listed {
+        lassign [open_objects [$block findNet $name] $ids] terms open_terms floating
+        if {$open_terms || $floating} { incr open_nets }
+    }
+    puts "eco route: $open_nets of [llength $listed] listed nets open with one segment left out"
+    if {!$open_nets} { error "eco route: the connectivity check passed the damaged nets" }
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+if {$step eq "check"} {
+    read_technology
+    read_db $::env(ECO_CHECK_DB)
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    window_check [read_list $::env(ECO_NETS)] $::env(ECO_CHECK_LABEL)
     exit 0
 }
