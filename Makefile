@@ -46,7 +46,7 @@ TCL   := $(PROJECT)/flow/scripts
 SDC   := $(PROJECT)/constraints/lauter_func.sdc
 SHIFT := $(PROJECT)/constraints/lauter_shift.sdc
 
-.PHONY: eco_route eco_route_hold eco_route_run eco_route_splice eco_route_check eco_route_repair eco_route_damaged eco_route_trial_db eco_route_trial eco_source eco_test groute_trace router_watch route_shift eco_trial_pins eco_trial_check eco_trial_windows eco_trial_reload eco_trial_inprocess all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
+.PHONY: eco_repair_damaged eco_marker_place eco_marker_place_damaged eco_route eco_route_hold eco_route_run eco_route_splice eco_route_check eco_route_repair eco_route_damaged eco_route_trial_db eco_route_trial eco_source eco_test groute_trace router_watch route_shift eco_trial_pins eco_trial_check eco_trial_windows eco_trial_reload eco_trial_inprocess all synth scan floorplan pdn place stitch cts groute route eco final gds report check span early cases model unit test ci signoff views views_check views_check_damaged routed_picture clean FORCE
 
 all: report
 
@@ -362,6 +362,17 @@ eco_route_damaged:
 	if $(ECO_HELD) markers --nets $(ECO_LIST) $(ECO_WORK)/report/eco_check_before.txt \
 	    $(ECO_WORK)/report/eco_check_damaged.txt; then echo "the marker check passed a new marker"; exit 1; fi
 	@echo "every check of the ECO route failed on its damaged copy, as it must"
+
+# The repair's verdict, from the checker in the repair's own session, must
+# fail on its marker list with one marker added on a checked net.
+eco_repair_damaged:
+	test -f $(ECO_WORK)/report/eco_check_repair_inprocess.txt
+	cp $(ECO_WORK)/report/eco_check_repair_inprocess.txt $(ECO_WORK)/report/eco_check_repair_damaged.txt
+	printf 'Short\tM2\t(1.0000, 1.0000) - (1.0180, 1.0180)\tnet:%s\n' "$$(head -1 $(ECO_WORK)/repair_checked.txt)" \
+	    >> $(ECO_WORK)/report/eco_check_repair_damaged.txt
+	if $(ECO_HELD) markers --nets $(ECO_WORK)/repair_checked.txt $(ECO_WORK)/report/eco_check_repair_before.txt \
+	    $(ECO_WORK)/report/eco_check_repair_damaged.txt; then echo "the repair's check passed a new marker"; exit 1; fi
+	@echo "the repair's check failed on its damaged marker list, as it must"
 
 # A trial ECO for the route: delay buffers ahead of flop D pins spread over
 # a routed database, every other cell locked.
@@ -779,3 +790,40 @@ eco_signoff: $(ECO_BUILD)/final.gds
 
 clean:
 	rm -rf $(BUILD)
+
+# The route check's markers placed: distance from the checker's tile lines,
+# the named nets' shapes there from the DEF, and the checker on windows of
+# several sizes and offsets around each, on the routed database read back.
+# MARKER_LOG is a markers log of held_nets.py (by default the check of the
+# reloaded database after the repair).
+MARKER_ROUTE ?= $(ECO_BUILD)/route
+MARKER_LOG   ?= $(MARKER_ROUTE)/eco_repair_markers_reloaded.log
+MARKER_WORK  ?= $(ECO_BUILD)/markers
+MARKER_THREADS ?= 3
+
+eco_marker_place:
+	rm -rf $(MARKER_WORK) && mkdir -p $(MARKER_WORK)
+	python3 eco/marker_place.py select $(MARKER_LOG) $(MARKER_WORK)/markers.txt
+	cd $(MARKER_WORK) && MARKER_DB=$(MARKER_ROUTE)/6_2_eco_route.odb MARKER_LIST=markers.txt \
+	    MARKER_OUT=$(MARKER_WORK)/windows MARKER_DEF=$(MARKER_WORK)/route.def \
+	    $(OPENROAD) -exit -no_init -threads $(MARKER_THREADS) $(PROJECT)/eco/marker_windows.tcl > windows.log 2>&1
+	python3 eco/marker_place.py shapes $(MARKER_WORK)/route.def $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(MARKER_WORK)/markers.txt $(MARKER_WORK)/shapes.csv | tee $(MARKER_WORK)/shapes.log
+	python3 eco/marker_place.py table $(MARKER_WORK)/windows/windows.csv $(MARKER_WORK)/markers.txt \
+	    | tee $(MARKER_WORK)/table.log
+	rm -f $(MARKER_WORK)/route.def
+
+# Each step must fail on a damaged input: a marker line without its box, a
+# window that did not run, and a marker that no window reports.
+eco_marker_place_damaged:
+	test -f $(MARKER_WORK)/windows/windows.csv
+	sed '1s/ - (/ to (/' $(MARKER_WORK)/markers.txt > $(MARKER_WORK)/markers_damaged.txt
+	if python3 eco/marker_place.py table $(MARKER_WORK)/windows/windows.csv $(MARKER_WORK)/markers_damaged.txt; then \
+	    echo "marker place read a marker without its box"; exit 1; fi
+	sed '2s/,0$$/,1/' $(MARKER_WORK)/windows/windows.csv > $(MARKER_WORK)/windows_damaged.csv
+	if python3 eco/marker_place.py table $(MARKER_WORK)/windows_damaged.csv $(MARKER_WORK)/markers.txt; then \
+	    echo "marker place passed a window that did not run"; exit 1; fi
+	head -1 $(MARKER_WORK)/markers.txt | sed 's/^[^\t]*/Short/' | cat $(MARKER_WORK)/markers.txt - > $(MARKER_WORK)/markers_extra.txt
+	if python3 eco/marker_place.py table $(MARKER_WORK)/windows/windows.csv $(MARKER_WORK)/markers_extra.txt; then \
+	    echo "marker place passed a marker with no windows"; exit 1; fi
+	@echo "marker place failed on each damaged input, as it must"

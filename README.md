@@ -24,10 +24,11 @@ the integration notes in [doc/integration.rst](doc/integration.rst), and the rev
 Release 1.1 adds two sticky STATUS flags, OUTPUT_CLIP and WEIGHT_CLIP, and ID version 2 as an ECO
 on release 1.0's layout (section Release 1.1 below). Its specification is in the interface document,
 and its RTL, model and test changes are the patches in eco/patches, which `make eco_source` applies
-to a copy. Release 1.1 signs off: ECO run E1.2 on release 1.0's final layout, made with the
-scripts of commit a7b868a, ended `SIGNOFF PASS lauter-eco` with 29 checks passed, and its setup
-slack at SS is within 0.1 ps of release 1.0's (record Release 1.1 ECO run E1.2). The ECO's own route
-check still fails, and a clean `make signoff` of both releases has not yet run (Open items).
+to a copy. ECO run E1.2 on release 1.0's final layout, made with the scripts of commit a7b868a,
+ended `SIGNOFF PASS lauter-eco` with 29 checks passed, and its setup slack at SS is within 0.1 ps
+of release 1.0's (record Release 1.1 ECO run E1.2). Release 1.1 is not yet signed off: that needs
+one clean `make signoff` of both releases, which has not yet passed, and the ECO's own route check
+still fails (Open items).
 
 ## Targets
 
@@ -217,6 +218,8 @@ final.odb, 1_synth.v and chain tables, and the results go to build/eco/flow.
 | `make eco_views`, `make eco_views_check` | hand-off views of the ECO's layout under views/, read back against it and its sign-off |
 | `make eco_final_checks` | the own checks on the ECO's final layout with the patched copy's scripts |
 | `make eco_signoff` | those checks and `signoff run signoff/lauter_eco.toml`; `make signoff` runs it after the release |
+| `make eco_marker_place` | the route check's markers placed: distance from the checker's tile lines, the named nets' shapes there from the DEF, and the checker on windows of several sizes and offsets around each (`make eco_marker_place_damaged` must fail on damaged inputs) |
+| `make eco_repair_damaged` | the repair's verdict must fail on its marker list with one marker added |
 | `make eco_test` | function checks of the patched copy, in CI (model, cases, unit benches, four-state, latencies, bench sign-off) |
 
 The comparison in eco/cones.py treats a register as changed only where its next state differs in
