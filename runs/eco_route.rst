@@ -323,7 +323,78 @@ The checker then runs again in windows around the route's list, the freed
 nets and the moved ones, on the placed and on the repaired database, and
 the route passes when it finds no new marker and none on those nets.
 
-7 Open items
+7 Markers after the repair, placed
+----------------------------------
+
+After ECO run E1.2's repair the checker, on the repaired database read back,
+found 19 markers that count against the route: 2 Corner Spacing between two
+regular nets and 17 end-of-line, end-of-line keep-out and metal spacing
+markers that each name one net (record Release 1.1 ECO run E1.2, section
+3). The sign-off's DRC samples 52 of 260 windows, so it does not settle
+them. ``make eco_marker_place`` places each one, and its steps were run one
+by one on E1.2's route folder (3 threads, beside release run R1.1's
+synthesis to detailed route, 121 minutes for 208 windows):
+
+- its distance from the checker's tile lines, the multiples of 3.99 um
+  (seven global-route cells of 0.57 um) from the die's origin;
+- the shapes of the nets that it names within 0.2 um, from the DEF of the
+  repaired database, and whether the marker's box lies in the net's own
+  merged metal;
+- the checker (``drt::check_drc -box``) on 26 windows around each of the 8
+  places: centred squares of 1.5, 4, 8, 12, 24 and 48 um, the 3.99 um tile
+  that holds the place and the 3 x 3 tiles around it, and windows of 4, 12
+  and 48 um shifted by 1 um each way and by 2 um diagonally. A window holds
+  the place when it covers the marker's box with 0.2 um around it.
+
+The excerpt is runs/release_1_1_markers.txt. In the table, the tile line is
+the nearest one to the place, with the least distance of its markers from it.
+
+.. table:: The 19 markers by place
+
+   ==========================================  ==========  ===================  ===========================================
+   Place, layer, markers                       Tile line   Shapes in the DEF    Windows that hold the place (23 of 26)
+   ==========================================  ==========  ===================  ===========================================
+   (107.02, 67.83) M2, Corner Spacing,         y, 0 nm     whole: _0589_'s M2   found in all 17 of 8 um and more, in none
+   _0589_ and net9947                                      wire runs on past    of the 6 of 4 um or less
+                                                           the marked corner
+   (55.86, 59.54) M3, Corner Spacing,          x, 0 nm     whole: _2489_'s      the same
+   _2489_ and net4011                                      patch (55.872,
+                                                           59.530) overlaps
+                                                           net4011's end by
+                                                           1 nm, 18 nm apart
+   (60.21, 39.88) M2, 3 end-of-line keep-out,  y, 12 nm    whole: one M2 bar    the same
+   net3075                                                 60.169 to 60.251 um
+   (171.55, 72.69) M3, 3 keep-out, 1           x, 12 nm    whole: one M3 bar    the same
+   end-of-line, 1 metal spacing, net3340                   72.571 to 72.725 um
+   (31.94, 58.16) M3, 3 keep-out, net2997      x, 12 nm    whole: one M3 bar    the same
+                                                           58.117 to 58.205 um
+   (55.88, 49.86) M3, 4 keep-out, 1            x, 12 nm    whole: one M3 bar    the same
+   end-of-line, 1 metal spacing, _00314_                   49.819 to 49.883 um
+   ==========================================  ==========  ===================  ===========================================
+
+Every marker lies within 30 nm of a tile line, and at each the metal is
+whole: the single-net markers mark line ends and gaps between two via pads
+of one net that its wire between them fills, and the two corners are not
+convex corners of the merged metal. The marker of M2 at (107.02, 67.83) has
+the tile line y = 67.83 um in the 18 nm space between the two nets' wires,
+which run side by side for 0.8 um at the minimum spacing of 0.018 um; the
+corner that it marks, 8 by 18 nm, is the end of _0589_'s via pad, which
+that net's wire continues. The marker of M3 at (55.86, 59.54) has the tile
+line x = 55.86 um between the two nets, and its box ends at _2489_'s via pad
+(y 59.539), not at the 9 nm patch below it, which the router added so that
+the two ends overlap and the parallel spacing rule, met at 18 nm, applies
+instead of the corner rule.
+
+For each of the 19 markers, none of the 6 windows of 4 um or less that hold
+its place finds it, and all 17 windows of 8 um or more do, whatever their
+offset. Of the three windows that cut the place, a 4 um window whose edge
+crosses the marker finds 18 of the 19. So the markers move with the window, and with their shapes whole they are the checker's, as on run 14's
+database (section 4). No positive control, a real violation drawn into a
+copy and found in a 4 um window, was run. The markers were placed on E1.2's
+repaired database only; the repair of release run R1.1 is checked in its
+own session (record Release 1.1 release run R1.1).
+
+8 Open items
 ------------
 
 - The held clock nets lose their non-default rule in the scratch session,
