@@ -247,15 +247,19 @@ new is copied.
   held (`make eco_routed`), which routed six trial buffers to 0 markers in 2 iterations. The check
   in the session of the first route was stopped for memory and not run again, and the ECO in that
   session was not tried.
-- Release 1.1's route check fails: after the repair the router's checker finds 2 corner spacing
-  markers between regular nets and 17 end-of-line markers on single nets, which the sign-off's
-  routing check and DRC do not mark, and the route needs 5 iterations and the repair 4 against a
-  target of 3 (signoff/pending; records ECO route around held wiring, section 6, and Release 1.1
-  ECO run E1.2). The repair moved 74 release nets besides those it freed, the clk and clk_regs
-  trunks among them, which cost 1,581 endpoints up to 5.7 ps.
-- A clean `make signoff` of both releases has not run. One was begun from a clean checkout and
-  stopped in release 1.0's detailed route to free the machine for the ECO's routes, so release 1.1
-  rests on ECO run E1.2, made stage by stage on release run R1.0's final database.
+- Release 1.1's route check fails: the router's checker, in the repair's own session and on the
+  repaired database read back, finds 2 corner spacing markers between regular nets and 17
+  end-of-line markers on single nets (release run R1.1 and ECO run E1.2). Each lies within 30 nm
+  of the checker's tile lines, the metal is whole there in the DEF, and every window of 8 um or
+  more finds it while none of 4 um or less does, so they are placed as the checker's (record ECO
+  route around held wiring, section 7), but the check counts them and stays in signoff/pending.
+  The route needs 5 iterations and the repair 4 against a target of 3 (signoff/pending). The
+  repair moved 74 release nets besides those it freed, the clk and clk_regs trunks among them,
+  which cost 1,581 endpoints up to 5.7 ps (record Release 1.1 ECO run E1.2).
+- Release run R1.1, one clean `make signoff` of both releases from commit 88c9cc9, gave `SIGNOFF
+  PASS lauter` with release 1.0's layout (DEF, netlist and SPEF equal to release run R1.0's) and
+  the ECO's route with the 19 markers above; its ECO sign-off had not finished when this was
+  written (record Release 1.1 release run R1.1).
 - The five SRAMs are fakeram_256x64 abstracts with a typical-only timing view and an empty layout,
   so every SRAM timing, power and IR figure is an estimate, and the chip must supply real SRAMs.
 - The sign-off counts three proved mutants as survivors (26 of the main draw, 93 and 106 of the
