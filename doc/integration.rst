@@ -448,9 +448,9 @@ length, and the chains still invert where their number of flops is odd.
    14     clk       485            487            yes
    =====  ========  =============  =============  =======
 
-The sign-off of release 1.1's layout (ECO run E1.2) gives a setup slack of +16.2 ps at SS, on the
-same recursion lane path as release 1.0, and a hold slack of +5.7 ps at FF, with 64.99 mW at TT and
-a static IR drop of 1.41% (record Release 1.1 ECO run E1.2). The views are built by ``make
-eco_views`` under build/eco/flow/views and read back by ``make eco_views_check``. A clean ``make
-signoff`` of both releases, which rebuilds release 1.0 and the ECO from the repository alone, has
-not yet run.
+The sign-off of release 1.1's layout (release run R1.1, and ECO run E1.2 before it) gives a setup
+slack of +16.2 ps at SS, on the same recursion lane path as release 1.0, and a hold slack of +5.7 ps
+at FF, with 64.99 mW at TT and a static IR drop of 1.41% (record Release 1.1 release run R1.1). The
+views are built by ``make eco_views`` under build/eco/flow/views and read back by ``make
+eco_views_check``. Release run R1.1 was one clean ``make signoff`` of both releases, which rebuilt
+release 1.0 and the ECO from the repository alone.

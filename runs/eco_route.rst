@@ -415,6 +415,8 @@ own session (record Release 1.1 release run R1.1).
   and E1.2's layout then passes the sign-off's routing check and DRC. The
   checker still finds 2 corner spacing markers between regular nets and 17
   end-of-line markers on single nets after the repair, so the route check
-  fails (record Release 1.1 ECO run E1.2, section 3).
+  fails (record Release 1.1 ECO run E1.2, section 3). Section 7 places all
+  19 as the checker's; the check in the repair's own session (release run
+  R1.1) finds the same 19, and the check still counts them.
 - The repair's router moves neighbours at its markers, the clk and clk_regs
   trunks among them (74 nets in E1.2, 51 in the trial).

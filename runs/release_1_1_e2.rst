@@ -229,12 +229,17 @@ named cause lie beside rerouted nets, and their coupling was not read.
 - The route's own check after the repair fails: the router's checker finds
   2 corner spacing markers between two regular nets and 17 end-of-line
   markers on single nets (section 3), where the sign-off's routing check
-  and DRC find none. It stays in signoff/pending as eco_route_check.
+  and DRC find none. All 19 were since placed as the checker's tile-edge
+  artifacts (record ECO route around held wiring, section 7), and release
+  run R1.1, whose repair takes the check in its own session, found the same
+  19 there. It stays in signoff/pending as eco_route_check.
 - The route rounds need 5 iterations at best, and the repair 4, against a
   target of 3 (eco_route_iterations in signoff/pending).
 - The repair moved 74 release nets besides those it freed, clock trunks
   among them, which the frozen check allows since it holds the clock
   tree's cells and connections, not its wires.
-- A clean ``make signoff`` of both releases has not run. One was started
-  from a clean checkout at the start of this run's session and stopped in
-  release 1.0's detailed route to free the machine for the ECO's routes.
+- No clean ``make signoff`` of both releases had run when E1.2 was made.
+  One was started from a clean checkout at the start of this run's session
+  and stopped in release 1.0's detailed route to free the machine for the
+  ECO's routes. Release run R1.1 later made it, with E1.2's figures (record
+  Release 1.1 release run R1.1).

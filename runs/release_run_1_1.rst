@@ -58,16 +58,18 @@ minutes and the peak resident memory of the stage's process tree).
    repair with in-session check    12       40.3, 24.1 (4 iter.)   34.7, 23.4 (4 iter.,
                                                                    no in-session check)
    checks after the repair         12       12.9, 12.3             14.3, 11.7
-   6_3_eco_swaps, 6_3_eco_final    4        running                9.0, 2.4
-   8_signoff (lauter-eco)          8        not yet run            23.0, 8.9
+   6_3_eco_swaps, 6_3_eco_final    4        6.1, 2.4               9.0, 2.4
+   8_signoff (lauter-eco)          8        21.0, 8.7              23.0, 8.9
    ==============================  =======  =====================  =====================
 
 The E1.2 column is from that run's records, where stages were run one by
 one, some of them beside other work.
 
-The machine's used memory, sampled each minute with ``free``, peaked at
-36.2 GB at 02:23, during release 1.0's detailed route with the marker
-windows beside it (to the repair's end).
+The whole ``make signoff`` took 6 h 12 min 34 s of wall time (00:48:53 to
+07:01:28), 564% of one core on average, and its largest single process held
+25.3 GB (``/usr/bin/time -v``). The machine's used memory, sampled each
+minute with ``free``, peaked at 36.2 GB at 02:23, during release 1.0's
+detailed route with the marker windows beside it.
 
 2 Release 1.0 against the release run
 -------------------------------------
@@ -95,7 +97,7 @@ section 3); they were not decoded here.
 
 Release 1.0's sign-off on run R1.1: ``SIGNOFF PASS lauter: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults``, with setup +16.284 ps
-at SS, hold +4.467 ps at FF, 64.926 mW and 398,830 um of wire, the release
+at SS, hold +4.467 ps at FF, 64.926 mW and 398,833 um of wire, the release
 run's figures. Its own checks passed: scan shift (16 chains, 7,409 flops, 0
 mismatches), four-state on the netlist and the RTL, read span 7.56 um,
 SLVT 1.27% of 63,754 cells, floorplan, clock insertion (axil_clk +9.9 ps
@@ -138,9 +140,55 @@ therefore the checker's, not the layout's, but the route check still counts
 them, so it fails and stays in signoff/pending (eco_route_check), with the
 places, shapes and rules. Nothing in the repair was changed for them.
 
-4 ECO sign-off
---------------
+4 ECO sign-off and own checks
+-----------------------------
 
-The run was in the ECO's final stages when this record was written; its
-sign-off is not recorded yet.
+``SIGNOFF PASS lauter-eco: 30 passed; not applicable: antenna, rebuilt,
+levels, faults``. E1.2's sign-off gave 29 passed, its record check then
+being N/A before its row was written.
+
+.. table:: Sign-off figures of run R1.1 against ECO run E1.2
+
+   ================================  =====================  =====================
+   Figure                            R1.1                   E1.2
+   ================================  =====================  =====================
+   setup, SS / TT / FF               +16.194 / +105.8 /     +16.194 / +105.8 /
+                                     +142.6 ps              +142.6 ps
+   hold, FF / SS                     +5.707 / +7.503 ps     +5.7 / +7.5 ps
+   power at TT                       64.986 mW              64.99 mW
+   static IR drop                    1.413%                 1.41%
+   placed cells                      63,926                 63,926
+   wire length, vias                 401,354 um, 713,554    401,354 um, 713,558
+   clock skew, port skew             53.8 ps, 20.2 ps       53.8 ps, 20.2 ps
+   cells added, removed, moved       193, 21, 0             193, 21, 0
+   nets rerouted                     662                    662
+   mutants, control mutants          30 of 30, 18 of 20     30 of 30, 18 of 20
+   line and branch coverage          99.07%, 98.35%         99.07%, 98.35%
+   routing, DRC (52 windows)         0, 0                   0, 0
+   ================================  =====================  =====================
+
+The own checks on the ECO's final layout: scan shift (16 chains, 7,423
+flops, 0 mismatches), four-state on the netlist and the RTL, read span,
+SLVT 1.27% of 63,926 cells, floorplan, clock insertion (axil_clk +9.3 ps
+from clk at SS, +5.0 ps at FF), clock spread 25.0 ps against 29.9 ps and
+latency all passed. The route verdict failed (section 3), so ``make
+signoff`` ended with exit status 2 after both sign-offs had passed.
+
+On the damaged copy, the in-session verdict's marker list with one marker
+added on a checked net, the check failed as it must (``make
+eco_repair_damaged``: 16 new, 20 naming a checked net).
+
+The setup figures equal E1.2's, and the endpoint losses of E1.2
+(runs/release_1_1_margin.txt: 2,930 endpoints over 2 ps, each keeping 30.2
+ps or more, 1,581 of them up to 5.7 ps from the clock trunks that the repair
+moved) were not listed again for R1.1, whose repair moved the same 74 nets.
+
+.. figure:: release_run_1_1_layout.png
+
+   Release 1.1's final layout from run R1.1, by unit, drawn by ``make
+   eco_picture``.
+
+The row of runs/signoff.csv and the views of this layout (``make
+eco_views``, ``make eco_views_check``) were being made when this record was
+written.
 

@@ -65,6 +65,8 @@ E1.1   LVT RVT         eco      +11.7     0           +4.9      0         0     
 E1.1   LVT RVT         signoff  +11.7     0           +4.9      0         35         8,899       7.56
 E1.2   LVT RVT         routed   +16.2     0           +5.7      0         0          not run     not run
 E1.2   LVT RVT         signoff  +16.2     0           +5.7      0         0          8,903       7.56
+R1.1   LVT RVT         signoff  +16.3     0           +4.5      0         0          8,884       7.56
+R1.1   LVT RVT         signoff  +16.2     0           +5.7      0         0          8,903       7.56
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -112,6 +114,12 @@ regular wiring (record Release 1.1 ECO run E1.2). Its routed row is the
 repaired database on extracted routes, where no swap was needed, and its
 sign-off row counts the DRC markers of the sampled windows.
 
+Run R1.1 is the release run of release 1.1, one ``make signoff`` from a
+clean checkout of commit 88c9cc9 with an empty build folder (record Release
+1.1 release run R1.1). Its first row is its release 1.0 sign-off, whose
+figures equal run R1.0's, and the second its ECO, whose figures equal ECO
+run E1.2's.
+
 Releases
 ========
 
@@ -121,6 +129,7 @@ Each release is one commit of main, signed off by the run given here.
 Release  Commit   Runs                              Verdict                          Date
 =======  =======  ================================  ===============================  ==========
 1.0      45d9af2  run 15, release run R1.0          SIGNOFF PASS lauter, 29 passed   2026-12-24
-1.1      a7b868a  ECO run E1.2 (E1.1 failed)        SIGNOFF PASS lauter-eco, 29      2026-12-24
-                                                    passed; no clean run yet
+1.1      88c9cc9  release run R1.1; ECO runs E1.1   SIGNOFF PASS lauter, 29 passed,  2026-12-25
+                  (failed) and E1.2                 and lauter-eco, 30 passed; route
+                                                    check in signoff/pending
 =======  =======  ================================  ===============================  ==========
