@@ -188,7 +188,16 @@ moved) were not listed again for R1.1, whose repair moved the same 74 nets.
    Release 1.1's final layout from run R1.1, by unit, drawn by ``make
    eco_picture``.
 
-The row of runs/signoff.csv and the views of this layout (``make
-eco_views``, ``make eco_views_check``) were being made when this record was
-written.
+``signoff run signoff/lauter_eco.toml --record`` from run R1.1's checkout
+and build (its own --out, beside the views) ended ``SIGNOFF PASS
+lauter-eco: 29 passed`` with the record check N/A: it wrote the 19
+lauter-eco figures to runs/signoff.csv, and they equal E1.2's row, so the
+file did not change.
+
+``make eco_views`` then built the hand-off views from R1.1's final layout,
+one OpenROAD run per corner, and ``make eco_views_check`` read them back:
+files (10 views, both SDCs equal to the committed ones), abstract (outline
+and 510 pins equal to final.odb), gds (526 pin shapes and 510 labels),
+liberty (954 port slacks within 8 ps of the flat block at SS, TT and FF)
+and netlist (63,931 instances, SPEF on every loaded driver) all passed.
 

@@ -29,7 +29,8 @@ THREADS=8` from a clean checkout of that commit with an empty build folder, whic
 1.0 (its DEF, netlist and parasitics equal to release run R1.0's) and ended `SIGNOFF PASS lauter`
 (29 passed), then made the ECO on it and ended `SIGNOFF PASS lauter-eco` (30 passed), with the
 figures of ECO run E1.2 (record Release 1.1 release run R1.1). Every own check passes on both final
-layouts except the ECO's route check, which stays in [signoff/pending](signoff/pending): the
+layouts except the ECO's route check, and `make eco_views_check` reads back the views built from
+R1.1's final layout. The route check stays in [signoff/pending](signoff/pending): the
 router's checker marks 19 places that were placed as its own tile-edge artifacts, and the route
 needs more iterations than its target (Open items).
 
