@@ -48,7 +48,9 @@
       "+test=framing",
       "+test=reset_core +seed=1",
       "+test=reset_axil +seed=2",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=clip",
+      "+test=clip_edges"
     ]
   },
   "spec": "doc/plan.rst",

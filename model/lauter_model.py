@@ -3,6 +3,7 @@
 # Bit-exact reference model of lauter
 # ----------------------------------------------------------------------------
 
+from collections import deque
 from dataclasses import dataclass, field
 
 # ----------------------------------------------------------------------------
@@ -26,10 +27,13 @@ SYMBOL_SKIP    = 1 << 2
 LAST_MISMATCH  = 1 << 3
 TAP_FRAMING    = 1 << 4
 PAIR_ORDER     = 1 << 5
+OUTPUT_CLIP    = 1 << 6
+WEIGHT_CLIP    = 1 << 7
+FLAGS          = 0xFF
 
 SUBCARRIERS_RESET = 3276
 SHIFT_RESET       = 0
-ID_VALUE          = 0x4C550100 | LANES
+ID_VALUE          = 0x4C550200 | LANES
 
 ADDRESS_ID          = 0x000
 ADDRESS_SUBCARRIERS = 0x004
@@ -50,6 +54,10 @@ def signed(value, bits):
 
 def clip(value, low, high):
     return low if value < low else high if value > high else value
+
+
+def saturates(value, bits):
+    return not -(1 << (bits - 1)) <= value < 1 << (bits - 1)
 
 
 def round_shift(value, shift):
@@ -89,8 +97,13 @@ def weight_of_sum(total):
             clip((total[1] + 8) >> 4, -(1 << 15), (1 << 15) - 1))
 
 
-def combine(weights, samples, shift):
-    """weights[port] and samples[port] are (I, Q) pairs of one layer."""
+def weight_clips(total):
+    """True when either part of the rounded weight needs saturation."""
+    return saturates((total[0] + 8) >> 4, 16) or saturates((total[1] + 8) >> 4, 16)
+
+
+def combine_rounded(weights, samples, shift):
+    """Sum of one layer, shifted and rounded but not yet saturated."""
     real = 0
     imag = 0
     for port in range(PORTS):
@@ -98,8 +111,19 @@ def combine(weights, samples, shift):
         xr, xi = samples[port]
         real += wr * xr - wi * xi
         imag += wr * xi + wi * xr
-    return (clip(round_shift(real, shift), -(1 << 19), (1 << 19) - 1),
-            clip(round_shift(imag, shift), -(1 << 19), (1 << 19) - 1))
+    return (round_shift(real, shift), round_shift(imag, shift))
+
+
+def combine_flagged(weights, samples, shift):
+    """Sum of one layer and whether either part saturated."""
+    real, imag = combine_rounded(weights, samples, shift)
+    return ((clip(real, -(1 << 19), (1 << 19) - 1), clip(imag, -(1 << 19), (1 << 19) - 1)),
+            saturates(real, 20) or saturates(imag, 20))
+
+
+def combine(weights, samples, shift):
+    """weights[port] and samples[port] are (I, Q) pairs of one layer."""
+    return combine_flagged(weights, samples, shift)[0]
 
 
 # ----------------------------------------------------------------------------
@@ -177,6 +201,13 @@ def step_word(step, part):
 
 def mark_runs(records):
     """Counted flag of each record of a symbol (lane-major) and the number of rule breaks."""
+    counted, _, breaks = mark_heads(records)
+    return counted, breaks
+
+
+def mark_heads(records):
+    """Counted and head flags of each record of a symbol, and the number of rule breaks."""
+    heads = [False] * len(records)
     counted = [False] * len(records)
     opened = set()
     last_pair = None
@@ -185,6 +216,7 @@ def mark_runs(records):
     breaks = 0
     for lane in range(LANES):
         lane_has_counted = False
+        lane_has_other = False
         for entry in range(ENTRIES):
             index = lane * ENTRIES + entry
             record = records[index]
@@ -197,6 +229,7 @@ def mark_runs(records):
             if pair == last_pair and (same_lane or next_lane):
                 if not same_lane:
                     crossed = True
+                heads[index] = crossed and not lane_has_other
             elif pair not in opened:
                 opened.add(pair)
                 crossed = False
@@ -204,10 +237,11 @@ def mark_runs(records):
                 breaks += 1
                 continue
             counted[index] = True
+            lane_has_other = lane_has_other or not heads[index]
             last_pair = pair
             last_lane = lane
             lane_has_counted = True
-    return counted, breaks
+    return counted, heads, breaks
 
 
 # ----------------------------------------------------------------------------
@@ -221,31 +255,85 @@ class PreparedSymbol:
         self.symbol = symbol
         self.subcarriers = subcarriers
         self.shift = shift
-        counted, self.breaks = mark_runs(records)
+        counted, heads, self.breaks = mark_heads(records)
         self.taps = []
-        for record, use in zip(records, counted):
+        self.lanes = [[] for _ in range(LANES)]
+        for index, (record, use) in enumerate(zip(records, counted)):
             if use:
+                self.lanes[index // ENTRIES].append((index % ENTRIES, len(self.taps), heads[index]))
                 self.taps.append([record.pair, load_value(record.coefficient), table[record.delay]])
         self.subcarrier = 0
+        self.passes_run = 0
+        self.ready = deque()
+
+    def weight_writes(self):
+        """Weight writes of one pass as (lane, slot, pair, sum), in write order per lane.
+
+        A lane writes its current pair after each counted entry that is not a
+        head, and in the slot of entry 11 its last pair with the next lane's
+        head entries added. A counted entry 11 shares that slot and has no
+        write of its own.
+        """
+        writes = []
+        for lane, entries in enumerate(self.lanes):
+            pair = None
+            total = (0, 0)
+            for entry, tap, head in entries:
+                if head:
+                    continue
+                value = self.taps[tap][1]
+                if self.taps[tap][0] != pair:
+                    pair = self.taps[tap][0]
+                    total = (0, 0)
+                total = (total[0] + value[0], total[1] + value[1])
+                if entry < ENTRIES - 1:
+                    writes.append((lane, entry, pair, total))
+            if pair is None:
+                continue
+            if lane + 1 < LANES:
+                for entry, tap, head in self.lanes[lane + 1]:
+                    if head:
+                        value = self.taps[tap][1]
+                        total = (total[0] + value[0], total[1] + value[1])
+            writes.append((lane, ENTRIES - 1, pair, total))
+        return writes
+
+    def run_pass(self):
+        """One recursion pass: queues its weights, advances every tap and
+        returns the slots (lane, entry) whose weight write saturated."""
+        weights = {}
+        clipped = []
+        for lane, slot, pair, total in self.weight_writes():
+            weights[pair] = weight_of_sum(total)
+            if weight_clips(total):
+                clipped.append((lane, slot))
+        for tap in self.taps:
+            tap[1] = recursion(tap[1], tap[2])
+        self.passes_run += 1
+        self.ready.append(weights)
+        return clipped
 
     def next_weights(self):
-        """Weights of the current subcarrier as {pair: (I, Q)}, then advance every tap."""
-        totals = {}
-        for tap in self.taps:
-            pair, value, step = tap
-            total = totals.get(pair, (0, 0))
-            totals[pair] = (total[0] + value[0], total[1] + value[1])
-            tap[1] = recursion(value, step)
+        """Weights of the current subcarrier as {pair: (I, Q)}."""
+        if not self.ready:
+            self.run_pass()
         self.subcarrier += 1
-        return {pair: weight_of_sum(total) for pair, total in totals.items()}
+        return self.ready.popleft()
+
+
+def layer_sums_flagged(weights, samples, shift):
+    sums = []
+    clipped = False
+    for layer in range(LAYERS):
+        row = [weights.get((layer, port), (0, 0)) for port in range(PORTS)]
+        total, saturated = combine_flagged(row, samples, shift)
+        sums.append(total)
+        clipped = clipped or saturated
+    return sums, clipped
 
 
 def layer_sums(weights, samples, shift):
-    sums = []
-    for layer in range(LAYERS):
-        row = [weights.get((layer, port), (0, 0)) for port in range(PORTS)]
-        sums.append(combine(row, samples, shift))
-    return sums
+    return layer_sums_flagged(weights, samples, shift)[0]
 
 
 def symbol_weights(records, table, count):
@@ -265,6 +353,8 @@ class SumBeat:
     last: int
     zero: bool
     note: str = ""
+    clipped: bool = False
+    passes: list = field(default_factory=list)
 
 
 @dataclass
@@ -304,7 +394,7 @@ class Lauter:
         elif address == ADDRESS_SHIFT and strobe == 0xF:
             self.shift_register = data & 0x1F
         elif address == ADDRESS_STATUS and strobe & 1:
-            self.flags &= ~(data & 0x3F)
+            self.flags &= ~(data & FLAGS)
         elif address >= ADDRESS_TABLE:
             delay = (address - ADDRESS_TABLE) >> 3
             part = (address >> 2) & 1
@@ -378,12 +468,24 @@ class Lauter:
                                        self.shift_register)
         if self.prepared.breaks:
             self.flags |= PAIR_ORDER
+        self._run_passes(self.prepared)
         self.load_requested = False
         if symbol == SYMBOLS - 1:
             self.slot_full[slot] = False
             self.position = (slot ^ 1, 0)
         else:
             self.position = (slot, symbol + 1)
+
+    def _run_passes(self, symbol):
+        """Passes into the free buffers: two after a load, then one for each
+        buffer that a beat copies, up to N in all."""
+        started = []
+        while len(symbol.ready) < 2 and symbol.passes_run < symbol.subcarriers:
+            clipped = symbol.run_pass()
+            if clipped:
+                self.flags |= WEIGHT_CLIP
+            started.append(clipped)
+        return started
 
     def _abandon(self, symbol):
         self.prepared = None
@@ -406,6 +508,7 @@ class Lauter:
         weights = {}
         shift = 0
         note = ""
+        passes = []
         if first and self.open is None:
             if self.prepared is not None and self.prepared.symbol == number:
                 self.open = self.prepared
@@ -430,12 +533,18 @@ class Lauter:
             symbol = self.open
             shift = symbol.shift
             weights = symbol.next_weights()
+            passes = self._run_passes(symbol)
             if symbol.subcarrier == symbol.subcarriers:
                 closes = True
                 self.open = None
                 self.load_requested = True
         if bool(last) != closes:
             self.flags |= LAST_MISMATCH
-        sums = layer_sums(weights, samples, shift) if not zero else [(0, 0)] * LAYERS
+        sums = [(0, 0)] * LAYERS
+        clipped = False
+        if not zero:
+            sums, clipped = layer_sums_flagged(weights, samples, shift)
+        if clipped:
+            self.flags |= OUTPUT_CLIP
         self.settle()
-        return SumBeat(pack_sums(sums), int(closes), zero, note)
+        return SumBeat(pack_sums(sums), int(closes), zero, note, clipped, passes)

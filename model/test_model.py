@@ -254,7 +254,7 @@ def test_symbol_closes_at_n_and_next_loads():
     model.send_taps([])
     model.prepared.subcarriers = 3
     outs = [model.beat(1 if k == 0 else 0, int(k == 2), lm.beat_samples(k, 0)) for k in range(3)]
-    assert [o.last for o in outs] == [0, 0, 1] and model.flags == 0
+    assert [o.last for o in outs] == [0, 0, 1] and model.flags == lm.OUTPUT_CLIP
     assert model.prepared.symbol == 1 and model.prepared.subcarriers == 3
 
 
@@ -304,3 +304,160 @@ def test_table_write_merges_bytes():
     model.write_register(0x804 + 8 * 5, 0xFFF80001)
     model.write_register(0x800 + 8 * 5, 0x00001200, 0b0010)
     assert model.table[5] == (lm.signed(0xA12DE, 20), lm.signed(0x80001, 20))
+
+
+# ----------------------------------------------------------------------------
+# Clipping flags
+# ----------------------------------------------------------------------------
+
+HOLD_STEP = ((1 << 19) - 1, 0)
+QUARTER   = (0, (1 << 19) - 1)
+TOP       = 32767
+BOTTOM    = -32768
+HIGH      = (1 << 19) - 1
+LOW       = -(1 << 19)
+
+
+def held(layer, port, real=0, imag=0, count=1, delay=0):
+    return [Record((real, imag), delay, port, layer)] * count
+
+
+def clips_of(records, passes=3, table=None):
+    symbol = lm.PreparedSymbol(0, 0, records, table or {0: HOLD_STEP, 1: QUARTER}, passes, 0)
+    return [symbol.run_pass() for _ in range(passes)]
+
+
+def test_id_is_version_2():
+    assert lm.ID_VALUE == 0x4C550202
+
+
+@pytest.mark.parametrize("part", [0, 1])
+def test_output_at_the_limits_is_not_a_clip(part):
+    def sample(value):
+        return (value, 0) if part == 0 else (0, value)
+
+    high = lm.combine_flagged([(1, 0), (-15, 0), (0, 0), (0, 0)], [sample(TOP), sample(BOTTOM)] + [(0, 0)] * 2, 0)
+    low = lm.combine_flagged([(16, 0)] + [(0, 0)] * 3, [sample(BOTTOM)] + [(0, 0)] * 3, 0)
+    assert high == (sample(HIGH), False)
+    assert low == (sample(LOW), False)
+
+
+@pytest.mark.parametrize("part", [0, 1])
+def test_output_one_past_the_limits_clips(part):
+    def sample(value):
+        return (value, 0) if part == 0 else (0, value)
+
+    high = lm.combine_flagged([(1, 0), (-16, 0), (0, 0), (0, 0)], [sample(TOP), sample(BOTTOM)] + [(0, 0)] * 2, 0)
+    low = lm.combine_flagged([(16, 0), (-1, 0), (0, 0), (0, 0)], [sample(BOTTOM), sample(1)] + [(0, 0)] * 2, 0)
+    assert high == (sample(HIGH), True)
+    assert low == (sample(LOW), True)
+
+
+def test_output_rounding_decides_the_clip():
+    samples = [(TOP, 0), (BOTTOM, 0), (0, 0), (0, 0)]
+    # 2^20 - 2 rounds to 0x7FFFF, 2^20 - 1 to 2^19
+    assert lm.combine_flagged([(2, 0), (-30, 0)] + [(0, 0)] * 2, samples, 1) == ((HIGH, 0), False)
+    assert lm.combine_flagged([(1, 0), (-31, 0)] + [(0, 0)] * 2, samples, 1) == ((HIGH, 0), True)
+    # -2^20 - 1 rounds to 0x80000, -2^20 - 2 below it
+    negative = [(BOTTOM, 0), (1, 0), (0, 0), (0, 0)]
+    assert lm.combine_flagged([(32, 0), (-1, 0)] + [(0, 0)] * 2, negative, 1) == ((LOW, 0), False)
+    assert lm.combine_flagged([(32, 0), (-2, 0)] + [(0, 0)] * 2, negative, 1) == ((LOW, 0), True)
+
+
+@pytest.mark.parametrize("part", [0, 1])
+def test_weight_limits(part):
+    def total(value):
+        return (value, 0) if part == 0 else (0, value)
+
+    # 0x7FFF from sums up to 0x7FFF.7 and 0x8000 from -0x8000.8
+    assert not lm.weight_clips(total(524279)) and lm.weight_of_sum(total(524279)) == total(32767)
+    assert lm.weight_clips(total(524280))
+    assert not lm.weight_clips(total(-524296)) and lm.weight_of_sum(total(-524296)) == total(-32768)
+    assert lm.weight_clips(total(-524297))
+
+
+def test_each_lane_part_and_sign_clips_at_its_entry():
+    for lane in (0, 1):
+        for part in (0, 1):
+            for value in (TOP, BOTTOM):
+                coefficient = (value, 0) if part == 0 else (0, value)
+                busy = held(0, 1, 100, 100, 2) + held(2, 3, *coefficient, 3) + held(3, 0, 50, 0)
+                records = lanes(busy, []) if lane == 0 else lanes([], busy)
+                assert clips_of(records) == [[(lane, 4)]] * 3
+
+
+def test_exact_weights_are_not_clips():
+    lane0 = held(0, 0, TOP, 0, 2) + held(1, 1, BOTTOM, 0, 2) + held(2, 2, 0, TOP, 2) + held(3, 3, 0, BOTTOM, 2)
+    lane1 = held(0, 1, TOP, 0) + held(0, 1, TOP - 1, 0) + held(0, 1, 1, 0)
+    lane1 += held(1, 2, 0, BOTTOM, 2) + held(1, 2, 0, -1)
+    assert clips_of(lanes(lane0, lane1)) == [[]] * 3
+    weights = lm.symbol_weights(lanes(lane0, lane1), {0: HOLD_STEP}, 1)[0]
+    assert weights[(0, 1)] == (TOP, 0) and weights[(1, 2)] == (0, BOTTOM)
+
+
+def test_running_weight_clips_when_final_does_not():
+    records = lanes(held(1, 1, TOP, 0, 3) + held(1, 1, BOTTOM, 0, 2) + held(2, 0, 10, 10), [])
+    assert clips_of(records) == [[(0, 2)]] * 3
+    weights = lm.symbol_weights(records, {0: HOLD_STEP}, 1)[0]
+    assert weights[(1, 1)] == lm.weight_of_sum((3 * TOP * 8 + 2 * BOTTOM * 8, 0))
+    assert not lm.weight_clips((3 * TOP * 8 + 2 * BOTTOM * 8, 0))
+
+
+def test_head_entries_are_not_written():
+    # Three taps at the top saturate when they run first in a lane. As the
+    # head entries of lane 1 they are added only to lane 0's final write,
+    # which lands exactly on 0x7FFF.
+    pair = (2, 1)
+    assert clips_of(lanes(held(*pair, TOP, 0, 3) + held(*pair, BOTTOM, 0), [])) == [[(0, 2)]] * 3
+    assert clips_of(lanes(held(*pair, BOTTOM, 0) + held(*pair, TOP, 0, 3) + held(3, 3, 5, 5), [])) == [[]] * 3
+    split = lanes(held(*pair, BOTTOM, 0), held(*pair, TOP, 0, 3) + held(3, 3, 5, 5))
+    assert clips_of(split) == [[]] * 3
+    heads = lm.mark_heads(split)[1]
+    assert heads[12:15] == [True] * 3 and not heads[15] and not heads[0]
+
+
+def test_final_write_adds_the_next_lane_head():
+    records = lanes(held(0, 0, 400, 0, 3) + held(3, 1, 0, BOTTOM, 2), held(3, 1, 0, BOTTOM) + held(1, 1, 9, 9))
+    assert clips_of(records) == [[(0, 11)]] * 3
+
+
+def test_last_pair_is_written_again_in_slot_eleven():
+    records = lanes(held(0, 0, 400, 0, 2) + held(1, 2, TOP, 0, 3), [])
+    assert clips_of(records) == [[(0, 4), (0, 11)]] * 3
+
+
+def test_weight_clip_follows_the_pass():
+    # A tap turned a quarter each pass joins two held ones: its pair saturates
+    # on pass 2 only, which the first beat starts.
+    lane0 = held(1, 3, TOP, 0, 2) + held(1, 3, BOTTOM, 0, delay=1) + held(0, 0, 7, 7)
+    records = lanes(lane0, [])
+    assert clips_of(records, 5) == [[], [], [(0, 2)], [], []]
+    table = {0: HOLD_STEP, 1: QUARTER}
+    model = lm.Lauter(table=dict(table), subcarriers_register=4, shift_register=31)
+    model.send_taps(slot_words([records] * lm.SYMBOLS))
+    assert model.flags == 0 and model.prepared.passes_run == 2
+    out = model.beat(1, 0, lm.beat_samples(0, 0))
+    assert out.passes == [[(0, 2)]] and model.flags == lm.WEIGHT_CLIP
+    model.write_register(lm.ADDRESS_STATUS, lm.WEIGHT_CLIP)
+    outs = [model.beat(0, int(k == 3), lm.beat_samples(k, 0)) for k in range(1, 4)]
+    assert [out.passes for out in outs] == [[[]], [], []] and model.flags == 0
+
+
+def test_status_flags_clear_and_reset():
+    model = lm.Lauter(table={0: HOLD_STEP}, subcarriers_register=4, shift_register=0)
+    clipping = lanes(held(0, 0, 34, 0) + held(1, 1, TOP, 0, 3) + held(2, 2, 1, 1), [])
+    model.send_taps(slot_words([clipping] * lm.SYMBOLS))
+    assert model.flags == lm.WEIGHT_CLIP
+    out = model.beat(1, 0, [(TOP, BOTTOM)] * 4)
+    assert out.clipped and model.flags == lm.WEIGHT_CLIP | lm.OUTPUT_CLIP
+    model.flags |= lm.PAIR_ORDER
+    model.write_register(lm.ADDRESS_STATUS, lm.OUTPUT_CLIP)
+    assert model.flags == lm.WEIGHT_CLIP | lm.PAIR_ORDER
+    model.write_register(lm.ADDRESS_STATUS, 0xFF, strobe=0b1110)
+    assert model.flags == lm.WEIGHT_CLIP | lm.PAIR_ORDER
+    model.write_register(lm.ADDRESS_STATUS, 0xFFFFFF7F)
+    assert model.flags == lm.WEIGHT_CLIP
+    model.reset_axil()
+    assert model.flags == lm.WEIGHT_CLIP
+    model.reset_core()
+    assert model.flags == 0

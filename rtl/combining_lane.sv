@@ -16,7 +16,8 @@ module combining_lane (
 
     output logic         sum_valid,
     output logic         sum_last,
-    output logic [79:0]  sum_data
+    output logic [79:0]  sum_data,
+    output logic         sum_clip
 );
 
     // Sums are kept modulo 2^35, which holds the exact sum of four complex
@@ -61,6 +62,8 @@ module combining_lane (
     logic signed [ACC_BITS-1:0] scaled_im;
     logic [19:0]                rounded_re;
     logic [19:0]                rounded_im;
+    logic                       layer_clip;
+    logic                       first_layer_clip;
 
     // ------------------------------------------------------------------------
     // Beat phase
@@ -190,6 +193,26 @@ module combining_lane (
     end
 
     // ------------------------------------------------------------------------
+    // Clip flag
+    // ------------------------------------------------------------------------
+
+    // The first layer's clip is held from phase 6, so the flag covers both
+    // layers and leaves with sum_valid.
+    assign layer_clip = out_of_range(scaled_re) || out_of_range(scaled_im);
+
+    always_ff @(posedge clk) begin
+        if (phase[6])
+            first_layer_clip <= layer_clip;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            sum_clip <= 1'b0;
+        else
+            sum_clip <= phase[10] && (first_layer_clip || layer_clip);
+    end
+
+    // ------------------------------------------------------------------------
     // Radix-4 Booth digits of a signed 16-bit operand
     // ------------------------------------------------------------------------
 
@@ -314,6 +337,11 @@ module combining_lane (
             return 20'h80000;
         else
             return value[19:0];
+    endfunction
+
+    // Same comparisons as saturate, so synthesis shares them
+    function automatic logic out_of_range(input logic signed [ACC_BITS-1:0] value);
+        return value > OUT_MAX || value < OUT_MIN;
     endfunction
 
 endmodule

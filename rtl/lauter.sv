@@ -111,8 +111,8 @@ module lauter #(
 
     logic [11:0] config_subcarriers;
     logic [4:0]  config_shift;
-    logic [5:0]  status;
-    logic [5:0]  status_clear;
+    logic [7:0]  status;
+    logic [7:0]  status_clear;
     logic [12:0] state;
     logic        host_request;
     logic        host_write;
@@ -281,8 +281,12 @@ module lauter #(
     logic       pass_start;
     logic       pass_buffer;
     logic       lanes_busy;
+    logic [1:0] sum_clip;
+    logic [LANES-1:0] weight_clip;
 
-    sequencer u_sequencer (
+    sequencer #(
+        .LANES (LANES)
+    ) u_sequencer (
         .clk                (clk),
         .rst_n              (core_rst_n),
         .beat_valid         (beat_valid),
@@ -309,6 +313,8 @@ module lauter #(
         .slot_release_index (slot_release_index),
         .tap_framing_event  (tap_framing_event),
         .pair_order_event   (pair_order_event),
+        .sum_clip           (sum_clip),
+        .weight_clip        (weight_clip),
         .status_clear       (status_clear),
         .status             (status),
         .state              (state)
@@ -377,6 +383,7 @@ module lauter #(
             .weight_buffer    (weight_buffer[lane]),
             .weight_index     (weight_index[lane*3 +: 3]),
             .weight_data      (weight_data[lane*32 +: 32]),
+            .weight_clip      (weight_clip[lane]),
             .busy             (lane_busy[lane])
         );
 
@@ -429,7 +436,8 @@ module lauter #(
             .samples   (SIDE == 0 ? relay0 : relay1),
             .sum_valid (sum_valid[side]),
             .sum_last  (sum_last[side]),
-            .sum_data  (sum_data[side*80 +: 80])
+            .sum_data  (sum_data[side*80 +: 80]),
+            .sum_clip  (sum_clip[side])
         );
 
     end

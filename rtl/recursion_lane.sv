@@ -22,6 +22,7 @@ module recursion_lane (
     output logic        weight_buffer,
     output logic [2:0]  weight_index,
     output logic [31:0] weight_data,
+    output logic        weight_clip,
     output logic        busy
 );
 
@@ -356,6 +357,19 @@ module recursion_lane (
             weight_enable <= 1'b0;
         end else begin
             weight_enable <= weight_write;
+        end
+    end
+
+    // clip flag of the weight written
+    logic weight_saturated;
+
+    assign weight_saturated = !(rounded_real[25:19] == {7{rounded_real[25]}}) || !(rounded_imag[25:19] == {7{rounded_imag[25]}});
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            weight_clip <= 1'b0;
+        end else begin
+            weight_clip <= weight_write & weight_saturated;
         end
     end
 

@@ -30,8 +30,8 @@ module register_file #(
 
     output logic [11:0] config_subcarriers,
     output logic [4:0]  config_shift,
-    input  logic [5:0]  status,
-    output logic [5:0]  status_clear,
+    input  logic [7:0]  status,
+    output logic [7:0]  status_clear,
     input  logic [12:0] state,
     input  logic        core_in_reset,
 
@@ -54,7 +54,7 @@ module register_file #(
     localparam logic [9:0]  STATUS_WORD      = 10'h003;
     localparam logic [9:0]  STATE_WORD       = 10'h004;
 
-    localparam logic [31:0] ID_VALUE          = {16'h4C55, 8'h01, 4'h0, 4'(LANES)};
+    localparam logic [31:0] ID_VALUE          = {16'h4C55, 8'h02, 4'h0, 4'(LANES)};
     localparam logic [11:0] SUBCARRIERS_RESET = 12'd3276;
     localparam logic [31:0] STATE_IN_RESET    = 32'h0001_0000;
 
@@ -191,7 +191,7 @@ module register_file #(
         if (!rst_n)
             status_clear <= '0;
         else if (register_write && write_address[11:2] == STATUS_WORD && write_strobe[0] && !core_in_reset)
-            status_clear <= write_data[5:0];
+            status_clear <= write_data[7:0];
         else
             status_clear <= '0;
     end
@@ -205,7 +205,7 @@ module register_file #(
             ID_WORD:          register_value = ID_VALUE;
             SUBCARRIERS_WORD: register_value = {20'b0, config_subcarriers};
             SHIFT_WORD:       register_value = {27'b0, config_shift};
-            STATUS_WORD:      register_value = core_in_reset ? 32'b0 : {26'b0, status};
+            STATUS_WORD:      register_value = core_in_reset ? 32'b0 : {24'b0, status};
             STATE_WORD:       register_value = core_in_reset ? STATE_IN_RESET : {19'b0, state};
             default:          register_value = '0;
         endcase

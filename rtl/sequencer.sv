@@ -3,7 +3,9 @@
 // Sample framing, symbol loads, passes and buffers
 // ----------------------------------------------------------------------------
 
-module sequencer (
+module sequencer #(
+    parameter int LANES = 2
+) (
     input  logic        clk,
     input  logic        rst_n,
 
@@ -37,8 +39,10 @@ module sequencer (
 
     input  logic        tap_framing_event,
     input  logic        pair_order_event,
-    input  logic [5:0]  status_clear,
-    output logic [5:0]  status,
+    input  logic [1:0]  sum_clip,
+    input  logic [LANES-1:0] weight_clip,
+    input  logic [7:0]  status_clear,
+    output logic [7:0]  status,
     output logic [12:0] state
 );
 
@@ -342,14 +346,31 @@ module sequencer (
     // Status flags and state
     // ------------------------------------------------------------------------
 
+    // The combining lanes register their clip with sum_valid, two edges ahead
+    // of m_axis_sum_tvalid, so a single relay sets OUTPUT_CLIP at the edge
+    // that raises it. The recursion lanes register theirs with weight_enable,
+    // and WEIGHT_CLIP follows the weight write by one cycle.
+    logic output_clip_relay;
+    logic weight_clip_relay;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            output_clip_relay <= 1'b0;
+            weight_clip_relay <= 1'b0;
+        end else begin
+            output_clip_relay <= |sum_clip;
+            weight_clip_relay <= |weight_clip;
+        end
+    end
+
     // The clear pulse lasts one axil_clk cycle, two core cycles, so only its
     // first core cycle clears. An event in the second cycle then stays set.
-    logic [5:0] clear_seen;
-    logic [5:0] clear_now;
-    logic [5:0] status_set;
+    logic [7:0] clear_seen;
+    logic [7:0] clear_now;
+    logic [7:0] status_set;
 
     assign clear_now = status_clear & ~clear_seen;
-    assign status_set = {pair_order_event, tap_framing_event, mismatch, skipping, early, outside};
+    assign status_set = {weight_clip_relay, output_clip_relay, pair_order_event, tap_framing_event, mismatch, skipping, early, outside};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

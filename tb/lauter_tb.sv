@@ -5,6 +5,11 @@
 
 `timescale 1ns/1ps
 
+// Case files are read from the folder of the run unless the build names another
+`ifndef CASE_FOLDER
+`define CASE_FOLDER "tests/cases/"
+`endif
+
 module lauter_tb;
 
     // ------------------------------------------------------------------------
@@ -26,6 +31,9 @@ module lauter_tb;
     localparam int OP_FIGURES      = 8'h0C;
     localparam int OP_NOTE         = 8'h0D;
     localparam int OP_WAIT_SPACING = 8'h0E;
+    localparam int OP_SET_EDGE     = 8'h0F;
+    localparam int OP_CLEAR_EDGE   = 8'h10;
+    localparam int OP_EDGE_SEEN    = 8'h11;
 
     localparam int SWEEP_SAMPLE    = 1;
     localparam int SWEEP_TAP       = 2;
@@ -47,6 +55,10 @@ module lauter_tb;
 
     localparam logic [1:0] OKAY    = 2'b00;
     localparam logic [1:0] SLVERR  = 2'b10;
+
+    localparam logic [11:0] STATUS      = 12'h00C;
+    localparam logic [7:0]  OUTPUT_CLIP = 8'h40;
+    localparam logic [7:0]  WEIGHT_CLIP = 8'h80;
 
     // ------------------------------------------------------------------------
     // Ports of the design
@@ -462,6 +474,17 @@ module lauter_tb;
     // the master drives its outputs a little after the edge instead.
     real hold_ns = 0.05;
 
+    // Edges at which RVALID and BVALID last rose, and the first axil_clk
+    // edge of the master's last access.
+    longint      rvalid_rise   = -1;
+    longint      bvalid_rise   = -1;
+    longint      access_start  = -1;
+    int          read_latency  = 2;
+    int          write_latency = 4;
+
+    always @(posedge s_axil_rvalid) rvalid_rise = cycle;
+    always @(posedge s_axil_bvalid) bvalid_rise = cycle;
+
     logic        seen_awready;
     logic        seen_wready;
     logic        seen_bvalid;
@@ -494,6 +517,7 @@ module lauter_tb;
         done = 0;
         response = 2'bxx;
         axil_tick();
+        access_start  = cycle;
         s_axil_awaddr = address;
         s_axil_wdata  = data;
         s_axil_wstrb  = strobe;
@@ -540,6 +564,7 @@ module lauter_tb;
         end while (!seen_bvalid);
         response = seen_bresp;
         s_axil_bready = 1'b0;
+        write_latency = int'(bvalid_rise - access_start);
         done = 1;
     endtask
 
@@ -550,6 +575,7 @@ module lauter_tb;
         data = 'x;
         response = 2'bxx;
         axil_tick();
+        access_start   = cycle;
         s_axil_araddr  = address;
         s_axil_arvalid = 1'b1;
         do begin
@@ -578,6 +604,7 @@ module lauter_tb;
         data = seen_rdata;
         response = seen_rresp;
         s_axil_rready = 1'b0;
+        read_latency = int'(rvalid_rise - access_start);
         done = 1;
     endtask
 
@@ -864,20 +891,20 @@ module lauter_tb;
 
     // Accesses while the core is held in reset, and an access in the first
     // cycle after release of each reset.
-    task automatic sweep_in_reset();
+    task automatic sweep_in_reset(input logic [31:0] id);
         @(posedge clk);
         #(period_ns * 0.3);
         rst_n = 1'b0;
         wait_clk(12);
         read_check(12'h010, 32'h0001_0000, 32'hFFFF_FFFF, OKAY);
         read_check(12'h00C, 32'h0, 32'hFFFF_FFFF, OKAY);
-        write_check(12'h00C, 32'h3F, 4'hF, 0, OKAY);
+        write_check(12'h00C, 32'hFF, 4'hF, 0, OKAY);
         read_check(12'h800, 32'h0, 32'hFFFF_FFFF, SLVERR);
         write_check(12'h800, 32'h1, 4'hF, 0, SLVERR);
         @(posedge clk);
         #(period_ns * 0.3);
         rst_n = 1'b1;
-        first_read_check(12'h000, 32'h4C55_0102, 0);
+        first_read_check(12'h000, id, 0);
         axil_tick();
         #(period_ns * 0.6);
         axil_rst_n = 1'b0;
@@ -885,6 +912,164 @@ module lauter_tb;
         #(period_ns * 0.6);
         axil_rst_n = 1'b1;
         first_read_check(12'h004, 32'd3276, 1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Clipping flag edges
+    // ------------------------------------------------------------------------
+
+    // Reads at the setting edge and one edge after it, and clears one edge
+    // before, at and after it, for OUTPUT_CLIP (0) and WEIGHT_CLIP (1)
+    int set_seen   [2][2];
+    int clear_seen [2][3];
+
+    function automatic int flag_index(input logic [7:0] mask);
+        return (mask == WEIGHT_CLIP) ? 1 : 0;
+    endfunction
+
+    function automatic longint latest(input longint first, input longint second);
+        return (first > second) ? first : second;
+    endfunction
+
+    task automatic wait_edge(input longint number);
+        while (cycle < number)
+            @(posedge clk);
+    endtask
+
+    longint axil_edge = 0;
+
+    always @(posedge axil_clk) axil_edge = cycle;
+
+    // Waits for the clk edge ahead of the first axil_clk edge at or after
+    // edge number, at which the next access then starts. Waiting for an
+    // axil_clk edge itself would leave the start to the simulator's order
+    // of the two clocks' processes.
+    task automatic wait_access(input longint number);
+        if ((number - axil_edge) % 2 != 0)
+            number++;
+        wait_edge(number - 1);
+    endtask
+
+    task automatic flag_read(input logic [7:0] mask, output logic [7:0] flag, output bit done);
+        logic [31:0] data;
+        logic [1:0]  response;
+        axil_read(STATUS, data, response, done);
+        flag = data[7:0] & mask;
+        if (done && response !== OKAY) begin
+            fail($sformatf("STATUS read: response %b", response));
+            done = 0;
+        end
+    endtask
+
+    // One STATUS read, judged against the edge from which the flag is set
+    task automatic edge_read(input logic [7:0] mask, input longint setting);
+        logic [7:0] flag;
+        bit         done;
+        flag_read(mask, flag, done);
+        if (!done)
+            return;
+        if (flag !== ((rvalid_rise > setting) ? mask : 8'h0))
+            fail($sformatf("STATUS flag %h is %h with RVALID rising at edge %0d, set from edge %0d",
+                           mask, flag, rvalid_rise, setting));
+        if (rvalid_rise == setting)
+            set_seen[flag_index(mask)][0]++;
+        if (rvalid_rise == setting + 1)
+            set_seen[flag_index(mask)][1]++;
+    endtask
+
+    // Reads from the beat's accept to past the edge at which its clip sets
+    // the flag, one of them aimed to rise at that edge plus aim. The flag
+    // must be clear before the beat.
+    task automatic set_edge(input int index, input logic [7:0] mask, input int offset, input int aim);
+        longint setting;
+        longint aimed;
+        longint start = cycle;
+        while (play_index <= index && cycle - start < 100000)
+            @(posedge clk);
+        if (play_index <= index) begin
+            fail($sformatf("beat %0d not accepted for its flag edge", index));
+            return;
+        end
+        setting = accept_cycle[index] + offset;
+        aimed   = setting + aim - read_latency;
+        while (cycle + read_latency + 4 < aimed)
+            edge_read(mask, setting);
+        wait_access(aimed);
+        edge_read(mask, setting);
+        while (rvalid_rise <= setting + 4 && cycle < setting + 200)
+            edge_read(mask, setting);
+    endtask
+
+    // Edge at which the source will have beat index taken: it raises TVALID
+    // once its gap has passed since the last accept, and TREADY is then high.
+    task automatic beat_edge(input int index, output longint accept);
+        longint start = cycle;
+        while (play_index < index && cycle - start < 100000)
+            @(posedge clk);
+        if (index == 0 || play_index < index)
+            accept = -1;
+        else if (play_index > index)
+            accept = accept_cycle[index];
+        else
+            accept = accept_cycle[index - 1] + longint'(beats[index][15:0]) + 1;
+    endtask
+
+    // A clear aimed at the setting edge plus aim while the clip that sets the
+    // flag recurs. The flag stays set when the clear lands at or before the
+    // setting edge. The outcome is judged on the edges seen, not the aim.
+    task automatic clear_edge(input int index, input logic [7:0] mask, input int offset, input int aim);
+        longint     accept;
+        longint     setting;
+        longint     first;
+        longint     clearing;
+        longint     delta;
+        longint     start;
+        logic [1:0] response;
+        bit         done;
+        logic [7:0] flag;
+        beat_edge(index, accept);
+        if (accept < 0) begin
+            fail($sformatf("no accept edge known for beat %0d", index));
+            return;
+        end
+        first = accept + offset + aim - 1 - write_latency;
+        if (cycle >= first - 1) begin
+            fail($sformatf("clear aimed at edge %0d starts too late (cycle %0d)", accept + offset + aim, cycle));
+            return;
+        end
+        wait_access(first);
+        axil_write(STATUS, {24'h0, mask}, 4'hF, 0, response, done);
+        clearing = bvalid_rise + 1;
+        if (!done || response !== OKAY) begin
+            fail($sformatf("STATUS clear for beat %0d: response %b", index, response));
+            return;
+        end
+        start = cycle;
+        while (play_index <= index && cycle - start < 100000)
+            @(posedge clk);
+        if (play_index <= index) begin
+            fail($sformatf("beat %0d not accepted for its flag edge", index));
+            return;
+        end
+        setting = accept_cycle[index] + offset;
+        wait_edge(latest(clearing, setting) + 1);
+        flag_read(mask, flag, done);
+        if (done && flag !== ((clearing <= setting) ? mask : 8'h0))
+            fail($sformatf("STATUS flag %h is %h after a clear at edge %0d and a set at edge %0d",
+                           mask, flag, clearing, setting));
+        delta = clearing - setting;
+        if (delta >= -1 && delta <= 1)
+            clear_seen[flag_index(mask)][delta + 1]++;
+    endtask
+
+    task automatic edge_seen(input logic [7:0] mask);
+        int flag = flag_index(mask);
+        $display("flag %h: reads at the setting edge %0d, one edge after %0d; clears one edge before %0d, at %0d, one after %0d",
+                 mask, set_seen[flag][0], set_seen[flag][1], clear_seen[flag][0], clear_seen[flag][1],
+                 clear_seen[flag][2]);
+        if (set_seen[flag][0] == 0 || set_seen[flag][1] == 0 || clear_seen[flag][0] == 0
+            || clear_seen[flag][1] == 0 || clear_seen[flag][2] == 0)
+            fail($sformatf("flag %h: an edge of the sweep was never reached", mask));
     endtask
 
     // ------------------------------------------------------------------------
@@ -923,9 +1108,9 @@ module lauter_tb;
         random_state = 32'h9E37_79B9 ^ (seed * 32'h0100_0193 + 1);
         for (int i = 0; i < SCRIPT_DEPTH; i++)
             script[i] = '0;
-        $readmemh({"tests/cases/", test, "_script.hex"}, script);
-        $readmemh({"tests/cases/", test, "_beats.hex"}, beats);
-        $readmemh({"tests/cases/", test, "_taps.hex"}, taps);
+        $readmemh({`CASE_FOLDER, test, "_script.hex"}, script);
+        $readmemh({`CASE_FOLDER, test, "_beats.hex"}, beats);
+        $readmemh({`CASE_FOLDER, test, "_taps.hex"}, taps);
         $display("test %s seed %0d period %0.4f ns", test, seed, period_ns);
 
         // power-up reset
@@ -997,7 +1182,7 @@ module lauter_tb;
                         SWEEP_TAP:      sweep_tap(b, c);
                         SWEEP_TABLE:    sweep_table(b, c, d[11:0], {12'h0, d[31:12]}, {12'h0, d[31:12] ^ 20'hFFFFF});
                         SWEEP_AXIL:     sweep_axil(b, c);
-                        SWEEP_IN_RESET: sweep_in_reset();
+                        SWEEP_IN_RESET: sweep_in_reset(d);
                         default:        fail($sformatf("unknown sweep %0d", a));
                     endcase
                 end
@@ -1017,6 +1202,12 @@ module lauter_tb;
                 OP_WAIT_SPACING:
                     if (spacing_checks < int'(a))
                         fail($sformatf("only %0d beat spacings checked, expected %0d", spacing_checks, a));
+                OP_SET_EDGE:
+                    set_edge(a, b[7:0], c, d);
+                OP_CLEAR_EDGE:
+                    clear_edge(a, b[7:0], c, d);
+                OP_EDGE_SEEN:
+                    edge_seen(a[7:0]);
                 default:
                     fail($sformatf("unknown script operation %h at step %0d", op, step));
             endcase

@@ -13,7 +13,7 @@ module lauter_fourstate_tb;
     localparam int          IDLE_CYCLES = 300;
     localparam int          TAP_RECORDS = 4;
     localparam int          BEATS       = 2;
-    localparam logic [31:0] ID_VALUE    = 32'h4C55_0102;
+    localparam logic [31:0] ID_VALUE    = 32'h4C55_0202;
     localparam int          MAX_REPORTS = 10;
 
     // ------------------------------------------------------------------------

@@ -30,7 +30,9 @@ module sequencer_pair (
     input  logic [1:0]   slot_full,
     input  logic         tap_framing_event,
     input  logic         pair_order_event,
-    input  logic [5:0]   status_clear
+    input  logic [1:0]   sum_clip,
+    input  logic [1:0]   weight_clip,
+    input  logic [7:0]   status_clear
 );
 
     // ------------------------------------------------------------------------
@@ -84,7 +86,7 @@ module sequencer_pair (
         logic [3:0]   load_symbol;
         logic         slot_release;
         logic         slot_release_index;
-        logic [5:0]   status;
+        logic [7:0]   status;
         logic [12:0]  state;
     } side_t;
 
@@ -118,6 +120,8 @@ module sequencer_pair (
         .slot_release_index (original.slot_release_index),
         .tap_framing_event  (tap_framing_event),
         .pair_order_event   (pair_order_event),
+        .sum_clip           (sum_clip),
+        .weight_clip        (weight_clip),
         .status_clear       (status_clear),
         .status             (original.status),
         .state              (original.state)
@@ -150,6 +154,8 @@ module sequencer_pair (
         .slot_release_index (mutant.slot_release_index),
         .tap_framing_event  (tap_framing_event),
         .pair_order_event   (pair_order_event),
+        .sum_clip           (sum_clip),
+        .weight_clip        (weight_clip),
         .status_clear       (status_clear),
         .status             (mutant.status),
         .state              (mutant.state)

@@ -41,7 +41,7 @@ module table_window (
     input  logic        s_axil_arvalid,
     input  logic        s_axil_rready,
 
-    input  logic [5:0]  status,
+    input  logic [7:0]  status,
     input  logic [12:0] state,
     input  logic        table_busy,
     input  logic        table_read_enable,
@@ -108,7 +108,7 @@ module table_window (
         logic        rvalid;
         logic [11:0] config_subcarriers;
         logic [4:0]  config_shift;
-        logic [5:0]  status_clear;
+        logic [7:0]  status_clear;
         logic        host_request;
         logic        host_write;
         logic [7:0]  host_address;

@@ -44,7 +44,7 @@ module tap_load (
     input  logic [4:0]   config_shift,
     input  logic [1:0]   slot_full,
     input  logic         tap_framing_event,
-    input  logic [5:0]   status_clear,
+    input  logic [7:0]   status_clear,
 
     input  logic [63:0]  store_read_data,
     input  logic [63:0]  sram_read_data,
@@ -230,7 +230,7 @@ module tap_load (
     logic             lanes_busy;
     logic             slot_release;
     logic             slot_release_index;
-    logic [5:0]       status;
+    logic [7:0]       status;
     logic [12:0]      state;
 
     sequencer u_sequencer (
@@ -260,6 +260,8 @@ module tap_load (
         .slot_release_index (slot_release_index),
         .tap_framing_event  (tap_framing_event),
         .pair_order_event   (original.pair_order_event),
+        .sum_clip           (2'b00),
+        .weight_clip        (2'b00),
         .status_clear       (status_clear),
         .status             (status),
         .state              (state)

@@ -61,6 +61,7 @@ module combining_tb;
     logic [1:0]   sum_valid;
     logic [1:0]   lane_last;
     logic [79:0]  sum_data [2];
+    logic [1:0]   sum_clip;
 
     logic [159:0] m_axis_sum_tdata;
     logic         m_axis_sum_tvalid;
@@ -107,7 +108,8 @@ module combining_tb;
             .samples   (relay[c]),
             .sum_valid (sum_valid[c]),
             .sum_last  (lane_last[c]),
-            .sum_data  (sum_data[c])
+            .sum_data  (sum_data[c]),
+            .sum_clip  (sum_clip[c])
         );
     end
 
@@ -121,6 +123,45 @@ module combining_tb;
         .m_axis_sum_tdata  (m_axis_sum_tdata),
         .m_axis_sum_tvalid (m_axis_sum_tvalid),
         .m_axis_sum_tlast  (m_axis_sum_tlast)
+    );
+
+    // The sequencer's flag path from the lanes' clip to STATUS, with its
+    // other inputs idle
+    logic [7:0]   flag_clear;
+    logic [7:0]   status;
+
+    sequencer u_flags (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .beat_valid         (1'b0),
+        .beat_user          (5'd0),
+        .beat_last          (1'b0),
+        .combine_copy       (),
+        .combine_zero       (),
+        .combine_buffer     (),
+        .combine_shift      (),
+        .combine_last       (),
+        .weight_clear       (),
+        .pass_start         (),
+        .pass_buffer        (),
+        .lanes_busy         (1'b0),
+        .load_start         (),
+        .load_slot          (),
+        .load_symbol        (),
+        .load_busy          (1'b0),
+        .load_done          (1'b0),
+        .config_subcarriers (12'd1),
+        .config_shift       (5'd0),
+        .slot_full          (2'b00),
+        .slot_release       (),
+        .slot_release_index (),
+        .tap_framing_event  (1'b0),
+        .pair_order_event   (1'b0),
+        .sum_clip           (sum_clip),
+        .weight_clip        (2'b00),
+        .status_clear       (flag_clear),
+        .status             (status),
+        .state              ()
     );
 
     // Three-lane weight file, checked on its own
@@ -212,11 +253,27 @@ module combining_tb;
         return rounded >>> amount;
     endfunction
 
+    // Clip causes of a layer: bits 0 and 1 the real part above and below
+    // the 20-bit range, 2 and 3 the imaginary part, 4 and 5 a part exactly
+    // at 0x7ffff or 0x80000.
+    function automatic logic [5:0] clip_kind(input longint scaled_real, input longint scaled_imag);
+        logic [5:0] kind;
+
+        kind[0] = scaled_real > 524287;
+        kind[1] = scaled_real < -524288;
+        kind[2] = scaled_imag > 524287;
+        kind[3] = scaled_imag < -524288;
+        kind[4] = scaled_real == 524287 || scaled_imag == 524287;
+        kind[5] = scaled_real == -524288 || scaled_imag == -524288;
+        return kind;
+    endfunction
+
     function automatic logic [39:0] layer_sum(
         input logic [255:0] weights,
         input logic [127:0] samples,
         input int           layer,
-        input int           amount
+        input int           amount,
+        output logic [5:0]  kind
     );
         longint real_sum;
         longint imag_sum;
@@ -235,6 +292,7 @@ module combining_tb;
             real_sum = real_sum + wr * xr - wi * xi;
             imag_sum = imag_sum + wr * xi + wi * xr;
         end
+        kind = clip_kind(scale(real_sum, amount), scale(imag_sum, amount));
         return {clip(scale(imag_sum, amount)), clip(scale(real_sum, amount))};
     endfunction
 
@@ -256,6 +314,13 @@ module combining_tb;
     int           expect_edge [$];
     logic [159:0] expect_data [$];
     logic         expect_last [$];
+    logic         expect_clip [$];
+
+    // Each lane's clip flag leaves with sum_valid, two edges ahead of
+    // m_axis_sum_tvalid.
+    int           clip_edge [$];
+    logic [1:0]   clip_flag [$];
+    logic [15:0]  clip_cases [$];
 
     int           last_accept_edge;
     logic         last_accept_tlast;
@@ -268,6 +333,23 @@ module combining_tb;
     int           zero_beats = 0;
     int           shift_seen [4] = '{0, 0, 0, 0};
     int           resets_in_traffic = 0;
+    int           clip_seen [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int           status_flags_seen = 0;
+
+    // Cases of one lane's beat: clip causes 0 to 3 of either layer, a part
+    // exactly at a limit in a beat that does not clip (4 and 5), and a clip
+    // of the first layer alone (6) or of the second alone (7).
+    function automatic logic [7:0] lane_cases(input logic [5:0] first, input logic [5:0] second);
+        logic [7:0] cases;
+        logic       clipped;
+
+        clipped = (first[3:0] | second[3:0]) != '0;
+        cases[3:0] = first[3:0] | second[3:0];
+        cases[5:4] = clipped ? 2'b00 : (first[5:4] | second[5:4]);
+        cases[6] = first[3:0] != '0 && second[3:0] == '0;
+        cases[7] = first[3:0] == '0 && second[3:0] != '0;
+        return cases;
+    endfunction
 
     task automatic fail(input string message);
         errors = errors + 1;
@@ -296,9 +378,14 @@ module combining_tb;
     always @(posedge clk) begin
         logic [255:0] weights;
         logic [159:0] sums;
+        logic [5:0]   kind [2];
+        logic [1:0]   flags;
+        logic [15:0]  cases;
         int           gap;
 
-        // output beats and their latency
+        // Output beats, their latency and OUTPUT_CLIP. A beat that rst_sync_n
+        // keeps off the output can still set the flag one edge before the
+        // reset clears it, so STATUS is not judged while rst_n is low.
         if (m_axis_sum_tvalid) begin
             if (expect_edge.size() == 0) begin
                 fail("sum beat with none expected");
@@ -310,15 +397,42 @@ module combining_tb;
                     fail($sformatf("sum data %h, expected %h", m_axis_sum_tdata, expect_data[0]));
                 if (m_axis_sum_tlast !== expect_last[0])
                     fail("sum tlast mismatch");
+                if (status !== {1'b0, expect_clip[0], 6'b0})
+                    fail($sformatf("STATUS %b with the sum beat, expected OUTPUT_CLIP %b", status, expect_clip[0]));
+                if (status[6])
+                    status_flags_seen = status_flags_seen + 1;
                 count_coverage(expect_data[0]);
                 delivered = delivered + 1;
                 void'(expect_edge.pop_front());
                 void'(expect_data.pop_front());
                 void'(expect_last.pop_front());
+                void'(expect_clip.pop_front());
             end
+        end
+        else if (reset_seen && rst_n && status !== '0) begin
+            fail($sformatf("STATUS %b without a sum beat", status));
         end
         if (expect_edge.size() > 0 && cycle > expect_edge[0])
             fail("expected sum beat missing");
+
+        // lane clip flags, with sum_valid
+        if (clip_edge.size() > 0 && cycle == clip_edge[0]) begin
+            for (int c = 0; c < 2; c++) begin
+                if (sum_valid[c] !== 1'b1 || sum_clip[c] !== clip_flag[0][c])
+                    fail($sformatf("lane %0d sum_valid %b sum_clip %b, expected clip %b", c, sum_valid[c], sum_clip[c],
+                                   clip_flag[0][c]));
+                for (int k = 0; k < 8; k++) begin
+                    if (clip_cases[0][c*8 + k])
+                        clip_seen[k] = clip_seen[k] + 1;
+                end
+            end
+            void'(clip_edge.pop_front());
+            void'(clip_flag.pop_front());
+            void'(clip_cases.pop_front());
+        end
+        else if (reset_seen && sum_clip !== 2'b00) begin
+            fail($sformatf("sum_clip %b outside its beat's sum_valid edge", sum_clip));
+        end
 
         // TREADY pacing and reset gate
         if (sync_low_seen && s_axis_smp_tready)
@@ -362,8 +476,10 @@ module combining_tb;
                 fail("relay does not hold the accepted beat");
             for (int c = 0; c < 2; c++) begin
                 weights = accept_zero[0] ? '0 : pack_buffer(c, int'(copy_buffer));
-                sums[c*80 +: 40]      = layer_sum(weights, accept_data[0], 0, int'(accept_shift[0]));
-                sums[c*80 + 40 +: 40] = layer_sum(weights, accept_data[0], 1, int'(accept_shift[0]));
+                sums[c*80 +: 40]      = layer_sum(weights, accept_data[0], 0, int'(accept_shift[0]), kind[0]);
+                sums[c*80 + 40 +: 40] = layer_sum(weights, accept_data[0], 1, int'(accept_shift[0]), kind[1]);
+                flags[c] = (kind[0][3:0] | kind[1][3:0]) != '0;
+                cases[c*8 +: 8] = lane_cases(kind[0], kind[1]);
             end
             if (accept_zero[0])
                 zero_beats = zero_beats + 1;
@@ -377,6 +493,10 @@ module combining_tb;
             expect_edge.push_back(accept_edge[0] + LATENCY);
             expect_data.push_back(sums);
             expect_last.push_back(accept_last[0]);
+            expect_clip.push_back(flags != 2'b00);
+            clip_edge.push_back(accept_edge[0] + LATENCY - 2);
+            clip_flag.push_back(flags);
+            clip_cases.push_back(cases);
             void'(accept_edge.pop_front());
             void'(accept_data.pop_front());
             void'(accept_user.pop_front());
@@ -427,7 +547,7 @@ module combining_tb;
             end
         end
 
-        // reset drops the beats in flight
+        // reset drops the beats in flight, with one due at this very edge
         if (!rst_n) begin
             while (accept_edge.size() > 0) begin
                 void'(accept_edge.pop_front());
@@ -437,10 +557,16 @@ module combining_tb;
                 void'(accept_zero.pop_front());
                 void'(accept_shift.pop_front());
             end
-            while (expect_edge.size() > 0 && expect_edge[$] > cycle) begin
+            while (expect_edge.size() > 0 && expect_edge[$] >= cycle) begin
                 void'(expect_edge.pop_back());
                 void'(expect_data.pop_back());
                 void'(expect_last.pop_back());
+                void'(expect_clip.pop_back());
+            end
+            while (clip_edge.size() > 0 && clip_edge[$] > cycle) begin
+                void'(clip_edge.pop_back());
+                void'(clip_flag.pop_back());
+                void'(clip_cases.pop_back());
             end
             pacing_known = 1'b0;
         end
@@ -462,6 +588,39 @@ module combining_tb;
         return {random_part(mode), random_part(mode)};
     endfunction
 
+    // A limit fill gives one layer of a lane the weights 16, 16, 16 and 1,
+    // so that the samples below reach a chosen sum exactly.
+    localparam int LIMIT_FILL = 3;
+
+    function automatic logic [31:0] limit_weight(input int layer, input int entry);
+        if (entry / 4 != layer)
+            return 32'd0;
+        return (entry % 4 < 3) ? 32'd16 : 32'd1;
+    endfunction
+
+    // Each part sums to one of the limits, one past it, or a small value:
+    // ports 0 to 2 carry the same share and port 3 the remainder.
+    function automatic logic [127:0] limit_samples();
+        logic [127:0] samples;
+        longint       target;
+        longint       share;
+
+        for (int part = 0; part < 2; part++) begin
+            case ($urandom % 5)
+                0:       target = 524287;
+                1:       target = 524288;
+                2:       target = -524288;
+                3:       target = -524289;
+                default: target = longint'($urandom % 2001) - 1000;
+            endcase
+            share = (target >= 0) ? target / 48 : -((47 - target) / 48);
+            for (int p = 0; p < 3; p++)
+                samples[p*32 + part*16 +: 16] = 16'(share);
+            samples[96 + part*16 +: 16] = 16'(target - 48 * share);
+        end
+        return samples;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Weight writer
     // ------------------------------------------------------------------------
@@ -474,6 +633,8 @@ module combining_tb;
     logic       fill_buffer;
     int         fill_step;
     int         fill_mode;
+    logic [1:0] limit_fill = 2'b00;
+    int         limit_layer [2];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -499,20 +660,35 @@ module combining_tb;
                 fill_buffer  = buffer_empty[0] ? 1'b0 : 1'b1;
                 fill_step    = 0;
                 fill_mode    = ($urandom % 10 < 7) ? 0 : ($urandom % 2 != 0 ? 1 : 2);
+                if ($urandom % 4 == 0)
+                    fill_mode = LIMIT_FILL;
+                limit_fill[fill_buffer] = fill_mode == LIMIT_FILL;
+                for (int c = 0; c < 2; c++)
+                    limit_layer[c] = $urandom % 3;
                 buffer_empty[fill_buffer] = 1'b0;
             end
 
             // a clear never meets a write of the same buffer
             if (filling && !(copy && copy_buffer == fill_buffer)) begin
                 for (int c = 0; c < 2; c++) begin
-                    for (int l = 0; l < 2; l++) begin
-                        write_enable[c][l]          = ($urandom % 8) != 0;
-                        write_buffer[c][l]          = fill_buffer;
-                        write_index[c][l*3 +: 3]    = 3'($urandom);
-                        write_data[c][l*32 +: 32]   = random_word(fill_mode);
+                    if (fill_mode == LIMIT_FILL) begin
+                        for (int l = 0; l < 2; l++) begin
+                            write_enable[c][l]        = fill_step < 4;
+                            write_buffer[c][l]        = fill_buffer;
+                            write_index[c][l*3 +: 3]  = 3'(2 * fill_step + l);
+                            write_data[c][l*32 +: 32] = limit_weight(limit_layer[c], 2 * fill_step + l);
+                        end
                     end
-                    if ($urandom % 3 == 0)
-                        write_index[c][5:3] = write_index[c][2:0];
+                    else begin
+                        for (int l = 0; l < 2; l++) begin
+                            write_enable[c][l]          = ($urandom % 8) != 0;
+                            write_buffer[c][l]          = fill_buffer;
+                            write_index[c][l*3 +: 3]    = 3'($urandom);
+                            write_data[c][l*32 +: 32]   = random_word(fill_mode);
+                        end
+                        if ($urandom % 3 == 0)
+                            write_index[c][5:3] = write_index[c][2:0];
+                    end
                 end
                 fill_step = fill_step + 1;
                 if (fill_step == 7) begin
@@ -584,8 +760,18 @@ module combining_tb;
             3:       offer_shift = 5'd31;
             default: offer_shift = 5'($urandom);
         endcase
+        if (limit_fill[offer_buffer]) begin
+            s_axis_smp_tdata = limit_samples();
+            offer_shift      = 5'd0;
+        end
         s_axis_smp_tvalid = 1'b1;
     endtask
+
+    // OUTPUT_CLIP is cleared in the cycle after it is set, so that every sum
+    // beat finds it clear.
+    always @(negedge clk) begin
+        flag_clear = (status[6] === 1'b1) ? 8'h40 : 8'h00;
+    end
 
     // TVALID stays high across the gaps and across resets, so the pacing and
     // the reset gate of TREADY are what keep beats apart.
@@ -651,9 +837,18 @@ module combining_tb;
             if (shift_seen[i] == 0)
                 fail("a listed shift was never used");
         end
+        for (int k = 0; k < 8; k++) begin
+            if (clip_seen[k] == 0)
+                fail($sformatf("lane clip case %0d never reached", k));
+        end
+        if (status_flags_seen == 0)
+            fail("OUTPUT_CLIP never seen in STATUS");
 
         $display("beats accepted %0d, sums checked %0d, saturated %0d high %0d low, zero beats %0d, resets %0d",
                  accepted, delivered, saturated_high, saturated_low, zero_beats, resets_in_traffic);
+        $display("lane clips %0d real high, %0d real low, %0d imaginary high, %0d imaginary low, %0d unclipped at 0x7ffff, %0d at 0x80000, %0d first layer only, %0d second layer only; OUTPUT_CLIP in STATUS %0d",
+                 clip_seen[0], clip_seen[1], clip_seen[2], clip_seen[3], clip_seen[4], clip_seen[5], clip_seen[6],
+                 clip_seen[7], status_flags_seen);
         if (errors == 0)
             $display("PASS");
         else

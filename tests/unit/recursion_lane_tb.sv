@@ -31,6 +31,7 @@ module recursion_lane_tb;
     logic        weight_buffer;
     logic [2:0]  weight_index;
     logic [31:0] weight_data;
+    logic        weight_clip;
     logic        busy;
     logic [11:0] load_value_enable;
     logic [39:0] load_value;
@@ -57,6 +58,7 @@ module recursion_lane_tb;
         .weight_buffer    (weight_buffer),
         .weight_index     (weight_index),
         .weight_data      (weight_data),
+        .weight_clip      (weight_clip),
         .busy             (busy)
     );
 
@@ -144,12 +146,36 @@ module recursion_lane_tb;
         return {saturate16((sum_imag + 8) >>> 4), saturate16((sum_real + 8) >>> 4)};
     endfunction
 
+    // Clip causes of a weight write: bits 0 and 1 the real part above and
+    // below its range, 2 and 3 the imaginary part, 4 and 5 a part exactly at
+    // 0x7fff or 0x8000 with no part clipped.
+    function automatic logic [5:0] weight_clip_kind(longint sum_real, longint sum_imag);
+        longint      rounded [2];
+        logic [5:0]  kind;
+
+        rounded[0] = (sum_real + 8) >>> 4;
+        rounded[1] = (sum_imag + 8) >>> 4;
+        kind = '0;
+        for (int p = 0; p < 2; p++) begin
+            kind[2*p] = rounded[p] > 32767;
+            kind[2*p+1] = rounded[p] < -32768;
+        end
+        if (kind[3:0] == '0) begin
+            for (int p = 0; p < 2; p++) begin
+                kind[4] = kind[4] | (rounded[p] == 32767);
+                kind[5] = kind[5] | (rounded[p] == -32768);
+            end
+        end
+        return kind;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Expected events, by cycle
     // ------------------------------------------------------------------------
 
     logic        expect_weight [RING];
     logic [36:0] expect_weight_word [RING];
+    logic [5:0]  expect_clip_kind [RING];
     logic [11:0] expect_writeback [RING];
     logic [39:0] expect_writeback_value [RING];
     logic        expect_head [RING];
@@ -165,6 +191,7 @@ module recursion_lane_tb;
     int writebacks;
     int value_saturations;
     int weight_saturations;
+    int clip_kinds [6];
     int back_to_back;
     int meta_hits [ENTRIES*8];
 
@@ -188,6 +215,17 @@ module recursion_lane_tb;
             end
         end
 
+        // the clip flag goes with the write of a saturated weight, and only then
+        if (weight_clip !== (expect_weight[slot] && expect_clip_kind[slot][3:0] != '0)) begin
+            report_error($sformatf("weight_clip %b with weight_enable %b, clip kind %b", weight_clip, expect_weight[slot], expect_clip_kind[slot]));
+        end else if (expect_weight[slot]) begin
+            for (int kind = 0; kind < 6; kind++) begin
+                if (expect_clip_kind[slot][kind]) begin
+                    clip_kinds[kind]++;
+                end
+            end
+        end
+
         if (writeback_enable !== expect_writeback[slot]) begin
             report_error($sformatf("writeback_enable %h, expected %h", writeback_enable, expect_writeback[slot]));
         end else if (expect_writeback[slot] != '0) begin
@@ -206,6 +244,7 @@ module recursion_lane_tb;
         end
 
         expect_weight[slot] = 1'b0;
+        expect_clip_kind[slot] = '0;
         expect_writeback[slot] = '0;
         expect_head[slot] = 1'b0;
         drive_head[slot] = 1'b0;
@@ -310,6 +349,7 @@ module recursion_lane_tb;
                     weight = pair_weight(part24(model_run_real), part24(model_run_imag));
                     expect_weight[slot_of(entry + 4)] = 1'b1;
                     expect_weight_word[slot_of(entry + 4)] = {last_pair[3], buffer, last_pair[2:0], weight};
+                    expect_clip_kind[slot_of(entry + 4)] = weight_clip_kind(part24(model_run_real), part24(model_run_imag));
                 end
             end
         end
@@ -326,6 +366,8 @@ module recursion_lane_tb;
             end
             expect_weight[slot_of(15)] = 1'b1;
             expect_weight_word[slot_of(15)] = {last_pair[3], buffer, last_pair[2:0], weight};
+            expect_clip_kind[slot_of(15)] = weight_clip_kind(part24(model_run_real) + part24(head_value[23:0]),
+                                                             part24(model_run_imag) + part24(head_value[47:24]));
         end
 
         expect_head[slot_of(14)] = 1'b1;
@@ -342,7 +384,7 @@ module recursion_lane_tb;
     // ------------------------------------------------------------------------
 
     function automatic logic [19:0] random_part();
-        case ($urandom() % 10)
+        case ($urandom() % 11)
             0: return 20'h00000;
             1: return 20'h00001;
             2: return 20'hfffff;
@@ -351,6 +393,7 @@ module recursion_lane_tb;
             5: return 20'h40000;
             6: return 20'($urandom() % 4096) - 20'd2048;
             7: return 20'(signed'(16'($urandom()))) << 3;
+            8: return 20'h7fff0 | 20'($urandom() % 8);
             default: return 20'($urandom());
         endcase
     endfunction
@@ -450,8 +493,12 @@ module recursion_lane_tb;
         back_to_back = 0;
         busy_until = -100;
         cycle = 0;
+        for (int kind = 0; kind < 6; kind++) begin
+            clip_kinds[kind] = 0;
+        end
         for (int slot = 0; slot < RING; slot++) begin
             expect_weight[slot] = 1'b0;
+            expect_clip_kind[slot] = '0;
             expect_writeback[slot] = '0;
             expect_head[slot] = 1'b0;
             drive_head[slot] = 1'b0;
@@ -525,9 +572,16 @@ module recursion_lane_tb;
         if (value_saturations == 0 || weight_saturations == 0 || head_final_writes == 0 || back_to_back == 0) begin
             report_error("a saturation, head or back-to-back case was never reached");
         end
+        for (int kind = 0; kind < 6; kind++) begin
+            if (clip_kinds[kind] == 0) begin
+                report_error($sformatf("weight clip case %0d was never reached", kind));
+            end
+        end
 
         $display("recursion_lane_tb: %0d passes, %0d back to back, %0d weight writes (%0d final, %0d with head_in), %0d write-backs, %0d v' saturated, %0d final weights saturated",
                  PASSES, back_to_back, weight_writes, final_writes, head_final_writes, writebacks, value_saturations, weight_saturations);
+        $display("recursion_lane_tb: weight clips %0d real high, %0d real low, %0d imaginary high, %0d imaginary low, %0d unclipped at 0x7fff, %0d at 0x8000",
+                 clip_kinds[0], clip_kinds[1], clip_kinds[2], clip_kinds[3], clip_kinds[4], clip_kinds[5]);
         if (errors == 0) begin
             $display("PASS: recursion_lane_tb");
         end else begin

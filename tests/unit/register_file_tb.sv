@@ -14,7 +14,7 @@ module register_file_tb;
     localparam logic [11:0] STATUS_ADDRESS      = 12'h00C;
     localparam logic [11:0] STATE_ADDRESS       = 12'h010;
 
-    localparam logic [31:0] ID_VALUE          = 32'h4C55_0102;
+    localparam logic [31:0] ID_VALUE          = 32'h4C55_0202;
     localparam logic [31:0] SUBCARRIERS_RESET = 32'd3276;
     localparam logic [31:0] STATE_IN_RESET    = 32'h0001_0000;
 
@@ -75,9 +75,9 @@ module register_file_tb;
 
     logic [11:0] config_subcarriers;
     logic [4:0]  config_shift;
-    logic [5:0]  status_flags  = '0;
-    logic [5:0]  status_events = '0;
-    logic [5:0]  status_clear;
+    logic [7:0]  status_flags  = '0;
+    logic [7:0]  status_events = '0;
+    logic [7:0]  status_clear;
     logic [12:0] core_state    = '0;
 
     logic        host_request;
@@ -192,8 +192,8 @@ module register_file_tb;
 
     logic       monitors_on    = 1'b0;
     int         clear_pulses   = 0;
-    logic [5:0] last_clear     = '0;
-    logic [5:0] previous_clear = '0;
+    logic [7:0] last_clear     = '0;
+    logic [7:0] previous_clear = '0;
 
     always @(posedge axil_clk) begin
         if (monitors_on) begin
@@ -328,7 +328,7 @@ module register_file_tb;
         while (table_busy) clk_step();
     endtask
 
-    task automatic pulse_status_events(input logic [5:0] events);
+    task automatic pulse_status_events(input logic [7:0] events);
         clk_step();
         status_events = events;
         clk_step();
@@ -616,31 +616,31 @@ module register_file_tb;
         logic [1:0]  write_response;
         int          pulses;
 
-        pulse_status_events(6'b10_1101);
-        read_expect(STATUS_ADDRESS, 32'h0000_002D, OKAY);
+        pulse_status_events(8'b1110_1101);
+        read_expect(STATUS_ADDRESS, 32'h0000_00ED, OKAY);
 
         pulses = clear_pulses;
-        write_expect(STATUS_ADDRESS, 32'hFFFF_FF05, 4'b0001, OKAY);
-        check(clear_pulses == pulses + 1 && last_clear == 6'h05, "STATUS write 1 to clear pulse");
-        read_expect(STATUS_ADDRESS, 32'h0000_0028, OKAY);
+        write_expect(STATUS_ADDRESS, 32'hFFFF_FF45, 4'b0001, OKAY);
+        check(clear_pulses == pulses + 1 && last_clear == 8'h45, "STATUS write 1 to clear pulse");
+        read_expect(STATUS_ADDRESS, 32'h0000_00A8, OKAY);
 
         pulses = clear_pulses;
         write_expect(STATUS_ADDRESS, 32'hFFFF_FFFF, 4'b1110, OKAY);
         check(clear_pulses == pulses, "STATUS write without byte 0 cleared flags");
-        read_expect(STATUS_ADDRESS, 32'h0000_0028, OKAY);
+        read_expect(STATUS_ADDRESS, 32'h0000_00A8, OKAY);
 
         write_expect(STATUS_ADDRESS, 32'h0000_0000, 4'b1111, OKAY);
-        read_expect(STATUS_ADDRESS, 32'h0000_0028, OKAY);
+        read_expect(STATUS_ADDRESS, 32'h0000_00A8, OKAY);
 
         fork
-            axi_write(STATUS_ADDRESS, 32'h0000_0008, 4'b0001, 0, 0, write_response);
+            axi_write(STATUS_ADDRESS, 32'h0000_0088, 4'b0001, 0, 0, write_response);
             axi_read(STATUS_ADDRESS, 0, data, read_response);
         join
-        check(data == 32'h0000_0028, "STATUS read with clear returned the new value");
+        check(data == 32'h0000_00A8, "STATUS read with clear returned the new value");
         read_expect(STATUS_ADDRESS, 32'h0000_0020, OKAY);
 
         write_expect(STATUS_ADDRESS, 32'hFFFF_FFFF, 4'b1111, OKAY);
-        check(last_clear == 6'h3F, "STATUS clear of all flags");
+        check(last_clear == 8'hFF, "STATUS clear of all flags");
         read_expect(STATUS_ADDRESS, 32'h0000_0000, OKAY);
     endtask
 
@@ -775,7 +775,7 @@ module register_file_tb;
         int          writes_before;
         realtime     start;
 
-        pulse_status_events(6'h3F);
+        pulse_status_events(8'hFF);
         core_state = 13'h0ACE;
 
         // park a table read in the wait for a load
@@ -806,7 +806,7 @@ module register_file_tb;
         read_expect(STATUS_ADDRESS, 32'd0, OKAY);
         read_expect(STATE_ADDRESS, STATE_IN_RESET, OKAY);
         pulses = clear_pulses;
-        write_expect(STATUS_ADDRESS, 32'h0000_003F, 4'b0001, OKAY);
+        write_expect(STATUS_ADDRESS, 32'h0000_00FF, 4'b0001, OKAY);
         check(clear_pulses == pulses, "STATUS clear sent while the core is in reset");
 
         start = $realtime;
@@ -829,12 +829,12 @@ module register_file_tb;
             clk_step();
         end
 
-        read_expect(STATUS_ADDRESS, 32'h0000_003F, OKAY);
+        read_expect(STATUS_ADDRESS, 32'h0000_00FF, OKAY);
         read_expect(STATE_ADDRESS, 32'h0000_0ACE, OKAY);
         table_read_expect(8'd31, 1'b1);
         table_write(8'd31, 1'b1, 32'h0001_2345, 4'b0111);
         table_read_expect(8'd31, 1'b1);
-        write_expect(STATUS_ADDRESS, 32'h0000_003F, 4'b0001, OKAY);
+        write_expect(STATUS_ADDRESS, 32'h0000_00FF, 4'b0001, OKAY);
         read_expect(STATUS_ADDRESS, 32'd0, OKAY);
         core_state = '0;
     endtask

@@ -15,6 +15,11 @@ module sequencer_tb;
     localparam int LAST_MISMATCH = 3;
     localparam int TAP_FRAMING   = 4;
     localparam int PAIR_ORDER    = 5;
+    localparam int OUTPUT_CLIP   = 6;
+    localparam int WEIGHT_CLIP   = 7;
+
+    localparam logic [7:0] OUTPUT_FLAG = 8'(1 << OUTPUT_CLIP);
+    localparam logic [7:0] WEIGHT_FLAG = 8'(1 << WEIGHT_CLIP);
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -49,8 +54,10 @@ module sequencer_tb;
     logic        slot_release_index;
     logic        tap_framing_event = 1'b0;
     logic        pair_order_event = 1'b0;
-    logic [5:0]  status_clear = '0;
-    logic [5:0]  status;
+    logic [1:0]  sum_clip = '0;
+    logic [1:0]  weight_clip = '0;
+    logic [7:0]  status_clear = '0;
+    logic [7:0]  status;
     logic [12:0] state;
 
     sequencer u_sequencer (
@@ -80,6 +87,8 @@ module sequencer_tb;
         .slot_release_index (slot_release_index),
         .tap_framing_event  (tap_framing_event),
         .pair_order_event   (pair_order_event),
+        .sum_clip           (sum_clip),
+        .weight_clip        (weight_clip),
         .status_clear       (status_clear),
         .status             (status),
         .state              (state)
@@ -270,8 +279,8 @@ module sequencer_tb;
     // Sends one beat, checks the registered outcome, then waits out the
     // 12-cycle beat spacing.
     task automatic beat(input string name, input bit first, input int symbol, input bit last,
-                        input bit use_weights, input bit closes, input int shift, input logic [5:0] flags);
-        logic [5:0] previous;
+                        input bit use_weights, input bit closes, input int shift, input logic [7:0] flags);
+        logic [7:0] previous;
 
         @(negedge clk);
         previous = status;
@@ -338,12 +347,35 @@ module sequencer_tb;
             fail($sformatf("%s STATE %b, expected %b", name, state, expected));
     endtask
 
-    task automatic clear_status(input logic [5:0] bits);
+    task automatic clear_status(input logic [7:0] bits);
         @(negedge clk);
         status_clear = bits;
         idle(2);
         status_clear = '0;
         @(negedge clk);
+    endtask
+
+    // A clip input high for one cycle leaves STATUS alone at the next edge
+    // and sets its flag at the edge after.
+    task automatic clip_pulse(input string name, input logic [1:0] sum_bits, input logic [1:0] weight_bits,
+                              input logic [7:0] flags);
+        logic [7:0] previous;
+
+        @(negedge clk);
+        previous = status;
+        sum_clip = sum_bits;
+        weight_clip = weight_bits;
+        @(negedge clk);
+        sum_clip = '0;
+        weight_clip = '0;
+        if (status !== previous)
+            fail($sformatf("%s STATUS %b one edge after the clip, expected %b", name, status, previous));
+        @(negedge clk);
+        if ((status & ~previous) !== flags)
+            fail($sformatf("%s set flags %b, expected %b", name, status & ~previous, flags));
+        idle(4);
+        if ((status & ~previous) !== flags)
+            fail($sformatf("%s flags %b did not stay set", name, status & ~previous));
     endtask
 
     function automatic logic [12:0] state_word(input int loader_symbol, input bit loader_slot, input int symbol,
@@ -480,6 +512,49 @@ module sequencer_tb;
             fail("flags not cleared");
         idle(10);
 
+        // clip flags from each lane, two edges after the lane's flag
+        clip_pulse("combining lane 0", 2'b01, 2'b00, OUTPUT_FLAG);
+        clip_pulse("combining lane 1 again", 2'b10, 2'b00, '0);
+        clear_status(OUTPUT_FLAG);
+        if (status !== '0)
+            fail("OUTPUT_CLIP not cleared");
+        clip_pulse("combining lane 1", 2'b10, 2'b00, OUTPUT_FLAG);
+        clip_pulse("recursion lane 0", 2'b00, 2'b01, WEIGHT_FLAG);
+        clear_status(WEIGHT_FLAG);
+        if (status !== OUTPUT_FLAG)
+            fail($sformatf("STATUS %b after clearing WEIGHT_CLIP alone", status));
+        clip_pulse("recursion lane 1", 2'b00, 2'b10, WEIGHT_FLAG);
+        clear_status(OUTPUT_FLAG | WEIGHT_FLAG);
+        if (status !== '0)
+            fail("clip flags not cleared");
+        clip_pulse("all lanes", 2'b11, 2'b11, OUTPUT_FLAG | WEIGHT_FLAG);
+        clear_status(8'hff);
+
+        // set wins over clear on the clip flags in either core cycle of the
+        // pulse, each flag taking the first cycle in one order and the second
+        // in the other
+        for (int order = 0; order < 2; order++) begin
+            @(negedge clk);
+            sum_clip = order == 0 ? 2'b01 : 2'b00;
+            weight_clip = order == 0 ? 2'b00 : 2'b10;
+            @(negedge clk);
+            sum_clip = order == 0 ? 2'b00 : 2'b10;
+            weight_clip = order == 0 ? 2'b01 : 2'b00;
+            status_clear = OUTPUT_FLAG | WEIGHT_FLAG;
+            @(negedge clk);
+            sum_clip = '0;
+            weight_clip = '0;
+            @(negedge clk);
+            status_clear = '0;
+            @(negedge clk);
+            if (status !== (OUTPUT_FLAG | WEIGHT_FLAG))
+                fail($sformatf("STATUS %b after clip flags with clears in order %0d, expected 11000000", status, order));
+            clear_status(OUTPUT_FLAG | WEIGHT_FLAG);
+            if (status !== '0)
+                fail("clip flags not cleared after a set with a clear");
+        end
+        idle(10);
+
         // first subcarrier before its buffer is full, then an abandon during a load
         config_subcarriers = 12'd4;
         config_shift = 5'd9;
@@ -522,7 +597,15 @@ module sequencer_tb;
         idle(3);
         if (status !== '0 || state !== '0 || pass_start || load_start || combine_copy)
             fail("outputs not reset");
+        sum_clip = 2'b11;
+        weight_clip = 2'b11;
+        @(negedge clk);
         rst_n = 1'b1;
+        sum_clip = '0;
+        weight_clip = '0;
+        idle(3);
+        if (status !== '0)
+            fail($sformatf("STATUS %b after clip inputs held in reset", status));
         wait_load(0, 0);
 
         // opening beat one cycle before and exactly when buffer 0 is full
