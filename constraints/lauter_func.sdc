@@ -84,7 +84,7 @@ set_output_delay {*}$core -min 0   [get_ports s_axis_tap_tready]
 # ----------------------------------------------------------------------------
 
 # Functional mode holds scan_en at 0. The scan enable tree is timed in the
-# shift mode, at its own 10 ns period.
+# shift mode, where scan_en is free, at its 10 ns period.
 set_case_analysis 0 [get_ports scan_en]
 
 set scan_budget [expr {0.3 * $core_period}]

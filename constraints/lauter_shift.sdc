@@ -29,9 +29,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift holds scan_en high, which selects SI on every scan flop and opens
-# every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree to the SE pins of the scan flops
+# and clock gates is timed here against its input delay below. The SI and D
+# paths are both timed as a result, the D paths at the shift period.
 
 # ----------------------------------------------------------------------------
 # Derates

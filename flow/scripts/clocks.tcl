@@ -166,13 +166,14 @@ proc cell_setup_slack {cell} {
 # ----------------------------------------------------------------------------
 
 # The functional SDC holds scan_en at 0, which leaves the shift paths into
-# the SI pins untimed. With scan_en free and its own paths false, one session
-# times the functional and the shift paths for hold together, under the same
-# uncertainty and derates as the shift SDC. scan_en is constant in both
-# modes, so its paths are timed in neither.
+# the SI pins untimed. With scan_en free, one session times the functional
+# and the shift paths for hold together, under the same uncertainty, derates
+# and scan_en input delay as the shift SDC. Hold does not depend on the
+# period, so the scan enable tree's hold is the shift mode's here. Its setup
+# belongs to the 10 ns shift period, so it is left out of this session.
 proc time_shift_paths {} {
     unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

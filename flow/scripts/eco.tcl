@@ -122,12 +122,10 @@ report_slack "slew swapped"
 # Hold and slew cells
 # ----------------------------------------------------------------------------
 
-# The slew misses left on the scan enable tree are reported here. Both
-# modes hold scan_en constant, so the case is restored for the count that
-# decides on cells, as the sign-off sees the nets.
+# scan_en stays free from here on, as in the shift mode, so the decision
+# on cells counts the scan enable tree's hold and slew as sign-off reads them.
 puts "slew pins over the limit with scan_en free: [llength [slew_violators]]"
 report_check_types -max_slew -violators -digits 1
-set_case_analysis 0 [get_ports scan_en]
 
 set hold_wns   [expr {min([worst_slack -corner ff -min], [worst_slack -corner ss -min])}]
 set slew_count [sta::max_slew_violation_count]

@@ -10,7 +10,7 @@ open_stage 4_3_cts_repair.odb {SS FF}
 set_wire_rc -clock -layer M5
 
 # The functional SDC holds scan_en at 0, so the scan enable tree and the
-# shift-only paths get their hold repair here, with scan_en at 1.
+# shift-only paths get their hold repair here, with scan_en free.
 set ::clock_tree_built 1
 set sdc_file $project/constraints/lauter_shift.sdc
 read_constraints
