@@ -46,6 +46,7 @@
       "+test=config",
       "+test=corners",
       "+test=framing",
+      "+test=abandons",
       "+test=reset_core +seed=1",
       "+test=reset_axil +seed=2",
       "+test=reset_both +seed=3",

@@ -31,6 +31,8 @@ OUTPUT_CLIP    = 1 << 6
 WEIGHT_CLIP    = 1 << 7
 FLAGS          = 0xFF
 
+LATE_LIMIT     = 255
+
 SUBCARRIERS_RESET = 3276
 SHIFT_RESET       = 0
 ID_VALUE          = 0x4C550200 | LANES
@@ -364,6 +366,11 @@ class Lauter:
     subcarriers_register: int = SUBCARRIERS_RESET
     shift_register: int = SHIFT_RESET
 
+    # A case sets this around beats that the testbench sends while a load
+    # runs, because the model has no time. A load that starts then runs on
+    # until it is cleared.
+    hold_loads: bool = False
+
     def __post_init__(self):
         self.pending_taps = []
         self.reset_core()
@@ -375,8 +382,13 @@ class Lauter:
         self.writer_slot = 0
         self.writer_record = 0
         self.writer_discarding = False
+        self.late_slots = 0
         self.position = (0, 0)
+        self.entered = False
         self.load_requested = True
+        self.loading = None
+        self.target = None
+        self.leaving = []
         self.prepared = None
         self.open = None
         self.flags = 0
@@ -433,7 +445,10 @@ class Lauter:
         self.store[slot][self.writer_record] = Record.decode(word)
         if self.writer_record == SLOT_RECORDS - 1:
             if last:
-                self.slot_full[slot] = True
+                if self.late_slots:
+                    self.late_slots -= 1
+                else:
+                    self.slot_full[slot] = True
                 self.writer_slot = slot ^ 1
             else:
                 self.flags |= TAP_FRAMING
@@ -448,33 +463,51 @@ class Lauter:
     # loader
 
     def settle(self):
-        """Run the writer and loader until neither can move."""
+        """Run the writer, the loader and the abandon clean-up until none can move."""
         moved = True
         while moved:
             moved = False
             while self.pending_taps and not self.slot_full[self.writer_slot]:
                 self._write_tap(*self.pending_taps.pop(0))
                 moved = True
-            if self.load_requested and self.slot_full[self.position[0]]:
-                self._load()
+            if self.loading is not None and not self.hold_loads:
+                self._finish_load()
+                moved = True
+            if self.target is not None and self.loading is None:
+                self._clean_up()
+                moved = True
+            if (self.load_requested and self.loading is None and self.target is None
+                    and self.slot_full[self.position[0]]):
+                self._start_load()
                 moved = True
 
-    def _load(self):
+    def _start_load(self):
+        # The position moves on as the load starts, because a beat taken
+        # while it runs already counts from the position after its symbol.
         slot, symbol = self.position
         base = symbol * SYMBOL_RECORDS
         records = self.store[slot][base:base + SYMBOL_RECORDS]
         subcarriers = self.subcarriers_register or 4096
-        self.prepared = PreparedSymbol(slot, symbol, records, self.table, subcarriers,
-                                       self.shift_register)
-        if self.prepared.breaks:
-            self.flags |= PAIR_ORDER
-        self._run_passes(self.prepared)
+        self.loading = PreparedSymbol(slot, symbol, records, self.table, subcarriers,
+                                      self.shift_register)
         self.load_requested = False
         if symbol == SYMBOLS - 1:
-            self.slot_full[slot] = False
             self.position = (slot ^ 1, 0)
+            self.entered = True
         else:
             self.position = (slot, symbol + 1)
+            self.entered = False
+
+    def _finish_load(self):
+        symbol = self.loading
+        self.loading = None
+        if symbol.breaks:
+            self.flags |= PAIR_ORDER
+        if symbol.symbol == SYMBOLS - 1:
+            self.slot_full[symbol.slot] = False
+        self.prepared = symbol
+        if self.target is None:
+            self._run_passes(symbol)
 
     def _run_passes(self, symbol):
         """Passes into the free buffers: two after a load, then one for each
@@ -487,14 +520,35 @@ class Lauter:
             started.append(clipped)
         return started
 
-    def _abandon(self, symbol):
+    def _abandon(self, number):
+        # Pending abandons chain from the target of the last one, and only
+        # the first beat after a load of symbol 13 can find the loader entered.
         self.prepared = None
-        slot = self.position[0]
-        if symbol >= SYMBOLS - 1:
-            self.slot_full[slot] = False
-            self.position = (slot ^ 1, 0)
+        if self.target is not None:
+            slot = self.target[0]
+            entered = False
         else:
-            self.position = (slot, symbol + 1)
+            slot = self.position[0]
+            entered = self.entered
+        if number < SYMBOLS - 1:
+            self.target = (slot, number + 1)
+        elif entered:
+            self.target = (slot, 0)
+        else:
+            self.leaving.append(slot)
+            self.target = (slot ^ 1, 0)
+
+    def _clean_up(self):
+        self.prepared = None
+        self.position = self.target
+        self.entered = False
+        self.target = None
+        for slot in self.leaving:
+            if self.slot_full[slot]:
+                self.slot_full[slot] = False
+            else:
+                self.late_slots = min(self.late_slots + 1, LATE_LIMIT)
+        self.leaving = []
         self.load_requested = True
 
     # sample stream
@@ -513,6 +567,7 @@ class Lauter:
             if self.prepared is not None and self.prepared.symbol == number:
                 self.open = self.prepared
                 self.prepared = None
+                self.entered = False
                 zero = False
                 note = "open"
             else:

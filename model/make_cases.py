@@ -666,32 +666,38 @@ def framing():
     assert case.model.flags == 0
     case.state()
 
-    # A start numbered 12 sends the loader to symbol 13. A start numbered 14
-    # that lands during that load is cleaned up after it, when the loader has
-    # already moved to the other slot, so both slots are released and the
-    # loader returns to symbol 0 of the first. The second start is swept one
-    # cycle at a time over the load and past its end.
-    for gap in range(11, 41):
-        for start in slot_starts[:2 - sum(case.model.slot_full)]:
-            case.resend_taps(start, lm.SLOT_RECORDS)
-        case.wait_taps()
-        case.poll_prepared()
-        case.wait(SETTLE)
-        case.play()
-        case.beat(1 | 12 << 1, 0, gap=0)
-        case.beat(1 | 14 << 1, 0, gap=gap)
-        case.wait_done()
-        assert case.model.slot_full == [False, False]
+    # A start numbered 12 sends the loader to symbol 13, whose load empties
+    # its slot and moves the loader to symbol 0 of the other. A start numbered
+    # 14 before symbol 13 opens belongs to that same slot period, so it leaves
+    # the loader at symbol 0 of the new slot, which stays full, whether it
+    # lands during the load or after it. A start numbered 2 goes to symbol 3
+    # of the new slot. The second start is swept one cycle at a time over the
+    # load and past its end.
+    for number in (14, 2):
+        for gap in range(11, 41):
+            for start in slot_starts[:2 - sum(case.model.slot_full)]:
+                case.resend_taps(start, lm.SLOT_RECORDS)
+            case.wait_taps()
+            case.poll_prepared()
+            case.wait(SETTLE)
+            case.play()
+            slot = case.model.position[0]
+            case.beat(1 | 12 << 1, 0, gap=0)
+            case.beat(1 | number << 1, 0, gap=gap)
+            case.wait_done()
+            assert not case.model.slot_full[slot] and case.model.slot_full[slot ^ 1]
+            assert case.model.prepared.slot == slot ^ 1
+            assert case.model.prepared.symbol == (0 if number >= lm.SYMBOLS - 1 else number + 1)
+            case.poll_prepared()
+            case.state()
+            case.status()
+            case.clear_status()
 
-        # SYMBOL has no meaning with nothing prepared
-        case.state(0x1F0F)
-        case.status()
-        case.clear_status()
-
-    # both slots again, and a symbol from the loader's new position
-    for start in slot_starts:
+    # the empty slot again, and a symbol from the loader's new position
+    for start in slot_starts[:2 - sum(case.model.slot_full)]:
         case.resend_taps(start, lm.SLOT_RECORDS)
     case.wait_taps()
+    assert case.model.slot_full == [True, True]
     case.poll_prepared()
     case.play()
     run(0, 30)
@@ -699,6 +705,182 @@ def framing():
     case.status()
     assert case.model.flags == 0
     case.state()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Abandons during a load and late slots
+# ----------------------------------------------------------------------------
+
+SHORT_SUBCARRIERS = 2
+SHORT_SHIFT       = 12
+
+
+def short_setup(case):
+    case.unit_table()
+    case.config(SHORT_SUBCARRIERS, SHORT_SHIFT)
+    case.clear_status()
+
+
+def short_symbol(case, number):
+    """A TUSER beat and a TLAST beat 12 cycles later, once STATE shows the symbol prepared."""
+    case.poll_prepared()
+    assert case.model.prepared.symbol == number
+    case.play()
+    case.beat(1 | number << 1, 0, gap=0)
+    case.beat(0, 1)
+    case.wait_done()
+
+
+def late_thirteen(case):
+    """The TUSER beat of symbol 13 during its own load keeps the slot it moved to."""
+    short_setup(case)
+    slots = [case.random_slot(), case.random_slot(), case.random_slot()]
+    case.send_taps(slot_words(slots[0]) + slot_words(slots[1]))
+    case.wait_taps()
+    for number in range(12):
+        short_symbol(case, number)
+
+    # Symbol 12 closes at its second beat without TLAST, so the TUSER beat of
+    # symbol 13 comes 12 cycles later, while symbol 13 loads.
+    case.poll_prepared()
+    case.play()
+    case.beat(1 | 12 << 1, 0, gap=0)
+    case.model.hold_loads = True
+    case.beat(0, 0)
+    case.beat(1 | 13 << 1, 0)
+    case.beat(0, 1)
+    case.model.hold_loads = False
+    case.model.settle()
+    case.wait_done()
+    assert case.model.slot_full == [False, True] and case.model.position == (1, 1)
+
+    # STATE 300 cycles after the last beat, with symbol 0 of slot 1 prepared
+    case.wait(300 - SETTLE)
+    case.state()
+    case.status()
+    assert case.model.flags == lm.SYMBOL_SKIP | lm.LAST_MISMATCH | lm.OUTSIDE
+    case.clear_status()
+
+    # the next period from slot 1, then a new slot in slot 0
+    for number in range(lm.SYMBOLS):
+        short_symbol(case, number)
+    case.state(0x1F0F)
+    case.send_taps(slot_words(slots[2]))
+    case.wait_taps()
+    short_symbol(case, 0)
+    case.state()
+    case.status()
+    assert case.model.flags == 0
+
+
+def pending_skips(case):
+    """A second abandon while the first waits goes on from the first one's position."""
+    short_setup(case)
+    slots = [case.random_slot(), case.random_slot(), case.random_slot()]
+    case.send_taps(slot_words(slots[0]) + slot_words(slots[1]))
+    case.wait_taps()
+    for number in range(11):
+        short_symbol(case, number)
+
+    # Symbol 11 closes without TLAST and symbol 12 loads while the TUSER
+    # beats of symbols 13 and 0 arrive. Both abandons wait for the load.
+    case.poll_prepared()
+    case.play()
+    case.beat(1 | 11 << 1, 0, gap=0)
+    case.model.hold_loads = True
+    case.beat(0, 0)
+    case.beat(1 | 13 << 1, 0)
+    case.beat(1 | 0 << 1, 0)
+    case.beat(0, 1)
+    case.model.hold_loads = False
+    case.model.settle()
+    case.wait_done()
+    assert case.model.slot_full == [False, True] and case.model.position == (1, 2)
+    case.state()
+    case.status()
+    assert case.model.flags == lm.SYMBOL_SKIP | lm.LAST_MISMATCH | lm.OUTSIDE
+    case.clear_status()
+
+    # the rest of the period from slot 1, then a new slot in slot 0
+    for number in range(1, lm.SYMBOLS):
+        short_symbol(case, number)
+    case.state(0x1F0F)
+    case.send_taps(slot_words(slots[2]))
+    case.wait_taps()
+    short_symbol(case, 0)
+    case.state()
+    case.status()
+    assert case.model.flags == 0
+
+
+def period_sums(case, records, keys):
+    """Sums of a symbol's beats if its weights came from records."""
+    weights = lm.symbol_weights(records, case.model.table, len(keys))
+    return [lm.pack_sums(lm.layer_sums(found, lm.beat_samples(key, 0), SHORT_SHIFT))
+            for found, key in zip(weights, keys)]
+
+
+def late_slot(case):
+    """A slot left before it is full costs the next slot that the host completes."""
+    short_setup(case)
+    case.state()
+
+    # Period 1 with no slot written: every start is skipped, and symbol 13
+    # leaves slot 0 while it is still empty.
+    case.play()
+    for number in range(lm.SYMBOLS):
+        case.beat(1 | number << 1, 0, gap=0 if number == 0 else 79)
+        case.beat(0, 1)
+    case.wait_done()
+    assert case.model.late_slots == 1 and case.model.position == (1, 0)
+    case.state(0x1F0F)
+    case.status()
+    case.clear_status()
+
+    # Writes 1 to 4 in order. Write 1 belongs to period 1 and is dropped,
+    # write 2 fills slot 1, write 3 slot 0, and write 4 waits for slot 1.
+    writes = [case.random_slot() for _ in range(4)]
+    case.send_taps(slot_words(writes[0]))
+    case.wait_taps()
+    assert case.model.late_slots == 0 and case.model.writer_slot == 1
+    case.state(0x1F0F)
+    case.send_taps(slot_words(writes[1]) + slot_words(writes[2]) + slot_words(writes[3]))
+    case.poll_prepared()
+
+    # The tap stream runs on while the source plays, so STATE is read once
+    # both slots show full rather than at a fixed time.
+    case.poll(STATE, 3, 3)
+    case.state()
+
+    # Periods 2 and 3 use writes 2 and 3, and their sums tell every write apart
+    for period, write in ((2, 1), (3, 2)):
+        for number in range(lm.SYMBOLS):
+            start = case.key + 1
+            short_symbol(case, number)
+            sums = [beat >> 64 for beat in case.beats[-2:]]
+            keys = [start, start + 1]
+            for other, records in enumerate(writes):
+                assert (period_sums(case, records[number], keys) == sums) == (other == write)
+        if period == 2:
+            case.poll(STATE, 3, 3)
+            case.state()
+    case.wait_taps()
+    case.state()
+    case.status()
+    assert case.model.flags == 0
+
+
+# The bench allows twelve runs, so the three sections share one run. Each
+# section after the first starts from a core reset.
+def abandons():
+    case = Case("abandons", 12)
+    for number, section in enumerate((late_thirteen, pending_skips, late_slot), 1):
+        if number > 1:
+            case.op(OP_RESET, RESET_CORE, 0)
+            case.model.reset_core()
+        case.op(OP_NOTE, number)
+        section(case)
     return case
 
 
@@ -1277,7 +1459,7 @@ def clip_edges():
 # Main
 # ----------------------------------------------------------------------------
 
-CASES = [workload, pacing, pairs, config, corners, framing, reset_core, reset_axil, reset_both,
+CASES = [workload, pacing, pairs, config, corners, framing, abandons, reset_core, reset_axil, reset_both,
          clip, clip_edges]
 
 

@@ -307,6 +307,163 @@ def test_table_write_merges_bytes():
 
 
 # ----------------------------------------------------------------------------
+# Loader position, abandons and late slots
+# ----------------------------------------------------------------------------
+
+def one_beat_model(slots=2):
+    """Slots of distinct taps, and symbols of one subcarrier that open and close in one beat."""
+    model = lm.Lauter(table={d: unit_step(d) for d in range(4)}, subcarriers_register=1)
+    for seed in range(1, slots + 1):
+        model.send_taps(slot_words(simple_slot(seed)))
+    return model
+
+
+def play(model, numbers):
+    for number in numbers:
+        out = model.beat(1 | number << 1, 1, lm.beat_samples(number, 0))
+        assert out.note == "open" and out.last
+
+
+def skip(model, number):
+    assert model.beat(1 | number << 1, 0, lm.beat_samples(number, 0)).note == "skip"
+
+
+def from_slot(model, seed, symbol):
+    """True when the prepared symbol holds the steps of a symbol of simple_slot(seed)."""
+    records = simple_slot(seed)[symbol]
+    return [tap[2] for tap in model.prepared.taps] == [model.table[r.delay] for r in records if r.valid]
+
+
+def test_load_of_thirteen_moves_and_empties_slot():
+    model = one_beat_model()
+    play(model, range(13))
+    assert model.position == (1, 0) and model.entered
+    assert model.slot_full == [False, True] and model.prepared.symbol == 13
+
+
+@pytest.mark.parametrize("held, number", [(True, 13), (True, 14), (True, 15), (False, 14), (False, 15)])
+def test_thirteen_after_its_load_keeps_new_slot(held, number):
+    model = one_beat_model()
+    play(model, range(12))
+    model.hold_loads = held
+    play(model, [12])
+    assert (model.loading is not None) == held
+    skip(model, number)
+    model.hold_loads = False
+    model.settle()
+    assert model.slot_full == [False, True] and model.late_slots == 0
+    assert model.prepared.slot == 1 and model.prepared.symbol == 0 and model.position == (1, 1)
+    assert model.state() & 0x1FFF == 0x30A
+
+
+@pytest.mark.parametrize("number", [0, 5, 11])
+def test_abandon_during_load_of_thirteen_goes_to_new_slot(number):
+    model = one_beat_model()
+    play(model, range(12))
+    model.hold_loads = True
+    play(model, [12])
+    skip(model, number)
+    model.hold_loads = False
+    model.settle()
+    assert model.slot_full == [False, True]
+    assert model.prepared.slot == 1 and model.prepared.symbol == number + 1
+    assert from_slot(model, 2, number + 1)
+
+
+def test_opening_thirteen_ends_its_hold_on_the_loader():
+    model = one_beat_model()
+    play(model, range(14))
+    assert not model.entered and model.prepared.slot == 1 and model.prepared.symbol == 0
+    skip(model, 13)
+    assert model.slot_full == [False, False] and model.position == (0, 0)
+    assert model.prepared is None and model.late_slots == 0
+
+
+def test_only_the_first_abandon_after_the_load_is_held():
+    # The second 13 names the next slot period, so it leaves the new slot.
+    model = one_beat_model()
+    play(model, range(12))
+    model.hold_loads = True
+    play(model, [12])
+    skip(model, 13)
+    skip(model, 13)
+    assert model.target == (0, 0) and model.leaving == [1]
+    model.hold_loads = False
+    model.settle()
+    assert model.slot_full == [False, False] and model.position == (0, 0)
+
+
+def test_pending_abandons_take_effect_in_order():
+    model = one_beat_model()
+    play(model, range(11))
+    model.hold_loads = True
+    play(model, [11])
+    assert model.loading.symbol == 12
+    skip(model, 13)
+    assert model.target == (1, 0) and model.leaving == [0]
+    skip(model, 0)
+    assert model.target == (1, 1) and model.leaving == [0]
+    model.hold_loads = False
+    model.settle()
+    assert model.slot_full == [False, True] and model.late_slots == 0
+    assert model.prepared.slot == 1 and model.prepared.symbol == 1
+    assert from_slot(model, 2, 1)
+    assert model.state() & 0x1FFF == 0x51A
+
+
+def test_slot_left_empty_drops_the_next_completed_slot():
+    model = lm.Lauter(table={d: unit_step(d) for d in range(4)}, subcarriers_register=1)
+    for number in range(lm.SYMBOLS):
+        skip(model, number)
+    assert model.late_slots == 1 and model.position == (1, 0)
+    model.send_taps(slot_words(simple_slot(1)))
+    assert model.slot_full == [False, False] and model.writer_slot == 1 and model.late_slots == 0
+    model.send_taps(slot_words(simple_slot(2)) + slot_words(simple_slot(3)) + slot_words(simple_slot(4)))
+    assert model.slot_full == [True, True] and len(model.pending_taps) == lm.SLOT_RECORDS
+    assert model.prepared.slot == 1 and from_slot(model, 2, 0)
+    play(model, range(14))
+    assert model.prepared.slot == 0 and from_slot(model, 3, 0)
+    assert model.slot_full == [True, True] and not model.pending_taps
+
+
+def test_fullness_is_judged_at_the_clean_up():
+    # Slot 1 is left while empty, and filled before the abandons take effect.
+    model = one_beat_model(slots=1)
+    play(model, range(11))
+    model.hold_loads = True
+    play(model, [11])
+    skip(model, 13)
+    skip(model, 13)
+    assert model.leaving == [0, 1] and not model.slot_full[1]
+    model.send_taps(slot_words(simple_slot(2)))
+    assert model.slot_full == [True, True]
+    model.hold_loads = False
+    model.settle()
+    assert model.slot_full == [False, False] and model.late_slots == 0
+    assert model.position == (0, 0) and model.writer_slot == 0
+
+
+def test_late_slots_count_up_to_255():
+    model = lm.Lauter(table={d: unit_step(d) for d in range(4)})
+    for _ in range(300):
+        skip(model, 13)
+    assert model.late_slots == lm.LATE_LIMIT == 255
+    model.send_taps(slot_words(simple_slot(1)) * 255 + slot_words(simple_slot(2)))
+    assert model.late_slots == 0 and model.slot_full == [False, True]
+
+
+def test_core_reset_clears_late_slots_and_pending_abandons():
+    model = one_beat_model()
+    play(model, range(11))
+    model.hold_loads = True
+    play(model, [11])
+    skip(model, 13)
+    model.reset_core()
+    assert model.late_slots == 0 and model.target is None and model.leaving == []
+    assert model.loading is None and model.position == (0, 0) and not model.entered
+
+
+# ----------------------------------------------------------------------------
 # Clipping flags
 # ----------------------------------------------------------------------------
 
