@@ -305,6 +305,13 @@ is as follows:
 
 A slot is marked empty again when the loader has loaded its symbol 13, or leaves it as in section 6.
 
+A slot that the loader leaves before it is full has lost its slot period. The writer then drops the
+next slot that it completes: the slot is not marked full, and the writer moves to the other slot as
+usual. It counts such slot periods, up to 255, and drops one completed slot for each. The host
+therefore sends the slot of every slot period in order, a late one too, and never more than 255 slot
+periods late. After a core reset the writer and the loader are both at slot 0, which serves the slot
+period of the first TUSER beat that the block accepts, so the host sends that period's slot first.
+
 -----------------------------
 6 Symbols and sample framing
 -----------------------------
@@ -346,8 +353,14 @@ A sum beat carries TLAST when its beat closed a symbol at subcarrier N-1. The fl
 set when the TLAST of an accepted beat differs from that. Every accepted beat gets exactly one sum
 beat at the fixed latency, so the sums of the 16 instances stay aligned downstream.
 
-"Position m+1" means symbol m+1 of the loader's slot. For m of 13 or more it means symbol 0 of the
-other slot, and the loader marks its slot empty if it was full.
+Position m+1 is symbol m+1 of the loader's slot, or for m of 13 or more symbol 0 of the other slot.
+It is decided at the beat, from the position that the running load and the earlier abandons leave,
+so abandons that are pending together take effect in order. A running load leaves the position
+after its symbol, which for symbol 13 is symbol 0 of the other slot, so an abandon of m below 13
+during the load of symbol 13 goes to symbol m+1 of the slot that the load moves to. One symbol 13
+moves the loader across one slot boundary. Once a load of symbol 13 has moved the loader, the next
+abandon, if its m is 13 or more and no beat has opened that symbol, leaves the loader at symbol 0 of
+the new slot.
 
 6.3 Abandon
 ===========
@@ -355,7 +368,10 @@ other slot, and the loader marks its slot empty if it was full.
 An abandon ends the prepared symbol. The sequencer stops starting passes and waits for the lanes to
 finish the pass that is running and for a load that is running to end. It then clears both buffers in
 both weight files, drops the prepared symbol, moves the loader to the new position and requests a
-load. Beats accepted meanwhile are outside a symbol.
+load. Beats accepted meanwhile are outside a symbol. Each slot that the abandons left is handed to
+the writer at that clean-up with the number of times it was left, which is two at most. The writer
+empties the slot if it is full then, and counts every other time as a lost slot period (section 5).
+Whether a slot was full is thus judged when the abandon takes effect.
 
 6.4 Sample TREADY
 =================

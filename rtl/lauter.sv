@@ -173,8 +173,7 @@ module lauter #(
     logic [9:0]  store_read_place;
     logic [63:0] store_read_data;
     logic [1:0]  slot_full;
-    logic        slot_release;
-    logic        slot_release_index;
+    logic [1:0][1:0] slot_leave;
     logic        tap_framing_event;
 
     tap_writer #(
@@ -191,8 +190,7 @@ module lauter #(
         .store_write_place  (store_write_place),
         .store_write_data   (store_write_data),
         .slot_full          (slot_full),
-        .slot_release       (slot_release),
-        .slot_release_index (slot_release_index),
+        .slot_leave         (slot_leave),
         .tap_framing_event  (tap_framing_event)
     );
 
@@ -309,8 +307,7 @@ module lauter #(
         .config_subcarriers (config_subcarriers),
         .config_shift       (config_shift),
         .slot_full          (slot_full),
-        .slot_release       (slot_release),
-        .slot_release_index (slot_release_index),
+        .slot_leave         (slot_leave),
         .tap_framing_event  (tap_framing_event),
         .pair_order_event   (pair_order_event),
         .sum_clip           (sum_clip),

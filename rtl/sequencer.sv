@@ -34,8 +34,7 @@ module sequencer #(
     input  logic [4:0]  config_shift,
 
     input  logic [1:0]  slot_full,
-    output logic        slot_release,
-    output logic        slot_release_index,
+    output logic [1:0][1:0] slot_leave,
 
     input  logic        tap_framing_event,
     input  logic        pair_order_event,
@@ -59,11 +58,14 @@ module sequencer #(
     logic             prepared;
     logic [3:0]       prepared_symbol;
     logic             abandon_pending;
-    logic [3:0]       abandon_symbol;
     logic             load_request;
     logic             load_active;
     logic             loader_slot;
     logic [3:0]       loader_symbol;
+    logic             loader_entered;
+    logic             target_slot;
+    logic [3:0]       target_symbol;
+    logic [1:0][1:0]  leave_pending;
     logic [11:0]      symbol_subcarriers;
     logic [4:0]       symbol_shift;
 
@@ -128,9 +130,77 @@ module sequencer #(
                      && buffer_state[fill_pointer] == EMPTY && pass_wait == '0;
 
     assign load_go = load_request && !load_active && !load_busy && !prepared && !abandon_pending && !abandon
-                     && slot_full[loader_slot] && !pass_running;
+                     && slot_full[loader_slot] && slot_leave[loader_slot] == '0 && !pass_running;
 
     assign cleanup = abandon_pending && !pass_running && !load_active && !load_busy;
+
+    // ------------------------------------------------------------------------
+    // Abandon position
+    // ------------------------------------------------------------------------
+
+    // An abandon's position is formed at its beat, from the position that
+    // the running load and the earlier abandons leave, so that pending
+    // abandons act in order. The slot left by a move is judged full or not
+    // in the tap writer when the clean-up hands it over, with the number of
+    // times it was left, since a long load can see a slot left twice. A loader that a
+    // load of symbol 13 moved is marked until a beat opens that symbol, so
+    // that the symbol's own TUSER beat does not move it again.
+    logic       base_slot;
+    logic [3:0] base_symbol;
+    logic       base_entered;
+    logic       moves;
+    logic       next_slot;
+    logic [3:0] next_symbol;
+
+    always_comb begin
+        if (abandon_pending) begin
+            base_slot = target_slot;
+            base_symbol = target_symbol;
+            base_entered = 1'b0;
+        end else if (load_active && loader_symbol == LAST_SYMBOL) begin
+            base_slot = !loader_slot;
+            base_symbol = '0;
+            base_entered = 1'b1;
+        end else if (load_active) begin
+            base_slot = loader_slot;
+            base_symbol = loader_symbol + 4'd1;
+            base_entered = 1'b0;
+        end else begin
+            base_slot = loader_slot;
+            base_symbol = loader_symbol;
+            base_entered = loader_entered;
+        end
+    end
+
+    // one symbol 13 crosses one slot boundary
+    assign moves = beat_symbol >= LAST_SYMBOL && !base_entered;
+
+    always_comb begin
+        if (beat_symbol >= LAST_SYMBOL) begin
+            next_slot = moves ? !base_slot : base_slot;
+            next_symbol = '0;
+        end else begin
+            next_slot = base_slot;
+            next_symbol = beat_symbol + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            target_slot <= 1'b0;
+            target_symbol <= '0;
+            leave_pending <= '0;
+        end else begin
+            if (abandon) begin
+                target_slot <= next_slot;
+                target_symbol <= next_symbol;
+            end
+            if (cleanup)
+                leave_pending <= '0;
+            if (abandon && moves)
+                leave_pending[base_slot] <= (cleanup ? 2'd0 : leave_pending[base_slot]) + 2'd1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Symbol and loader position
@@ -146,10 +216,11 @@ module sequencer #(
             load_start <= 1'b0;
             loader_slot <= 1'b0;
             loader_symbol <= '0;
-            slot_release <= 1'b0;
+            loader_entered <= 1'b0;
+            slot_leave <= '0;
         end else begin
             load_start <= load_go;
-            slot_release <= 1'b0;
+            slot_leave <= '0;
 
             if (load_go) begin
                 load_active <= 1'b1;
@@ -163,28 +234,28 @@ module sequencer #(
                 if (loader_symbol == LAST_SYMBOL) begin
                     loader_slot <= !loader_slot;
                     loader_symbol <= '0;
-                    slot_release <= 1'b1;
+                    loader_entered <= 1'b1;
+                    slot_leave[loader_slot] <= 2'd1;
                 end else begin
                     loader_symbol <= loader_symbol + 4'd1;
+                    loader_entered <= 1'b0;
                 end
             end
 
-            // abandon clean-up, position m+1
             if (cleanup) begin
                 prepared <= 1'b0;
                 abandon_pending <= 1'b0;
                 load_request <= 1'b1;
-                if (abandon_symbol >= LAST_SYMBOL) begin
-                    loader_slot <= !loader_slot;
-                    loader_symbol <= '0;
-                    slot_release <= slot_full[loader_slot];
-                end else begin
-                    loader_symbol <= abandon_symbol + 4'd1;
-                end
+                loader_slot <= target_slot;
+                loader_symbol <= target_symbol;
+                loader_entered <= 1'b0;
+                slot_leave <= leave_pending;
             end
 
-            if (opening)
+            if (opening) begin
                 open <= !closes;
+                loader_entered <= 1'b0;
+            end
             if (early || (continuing && closes))
                 open <= 1'b0;
             if (closes) begin
@@ -196,27 +267,17 @@ module sequencer #(
         end
     end
 
-    // Reset so that STATE and the release index are never unknown
+    // Reset so that STATE is never unknown
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             symbol_subcarriers <= '0;
             symbol_shift <= '0;
             prepared_symbol <= '0;
-            slot_release_index <= 1'b0;
-        end else begin
-            if (load_go) begin
-                symbol_subcarriers <= config_subcarriers;
-                symbol_shift <= config_shift;
-                prepared_symbol <= loader_symbol;
-            end
-            if (load_done || cleanup)
-                slot_release_index <= loader_slot;
+        end else if (load_go) begin
+            symbol_subcarriers <= config_subcarriers;
+            symbol_shift <= config_shift;
+            prepared_symbol <= loader_symbol;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        if (abandon)
-            abandon_symbol <= beat_symbol;
     end
 
     assign load_slot = loader_slot;
@@ -400,6 +461,8 @@ module sequencer #(
             assert (!combine_copy || combine_zero || buffer_state[combine_buffer] == IN_USE);
             assert (!weight_clear[0] || buffer_state[0] != FILLING);
             assert (!weight_clear[1] || buffer_state[1] != FILLING);
+            // four abandons at most wait for one load, so a count never wraps
+            assert (!(abandon && moves && leave_pending[base_slot] == 2'd3 && !cleanup));
         end
     end
 

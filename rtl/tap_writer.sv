@@ -20,8 +20,7 @@ module tap_writer #(
     output logic [63:0] store_write_data,
 
     output logic [1:0]  slot_full,
-    input  logic        slot_release,
-    input  logic        slot_release_index,
+    input  logic [1:0][1:0] slot_leave,
     output logic        tap_framing_event
 );
 
@@ -57,7 +56,10 @@ module tap_writer #(
     // Slot framing
     // ------------------------------------------------------------------------
 
+    localparam logic [8:0] LATE_LIMIT = 9'd255;
+
     logic       write_slot;
+    logic [7:0] late_slots;
     logic [8:0] record;
     logic [5:0] offset;
     logic [9:0] place;
@@ -69,6 +71,7 @@ module tap_writer #(
     logic [9:0] place_next;
     logic       discarding_next;
     logic [1:0] slot_full_next;
+    logic [8:0] late_next;
     logic       framing_next;
     logic       storing;
 
@@ -83,8 +86,18 @@ module tap_writer #(
         slot_full_next = slot_full;
         framing_next = 1'b0;
 
-        if (slot_release)
-            slot_full_next[slot_release_index] = 1'b0;
+        // Each time the loader leaves a slot that is not full, a slot period
+        // has passed without its slot, so one slot still to complete is
+        // dropped for it. A full slot left is emptied first.
+        late_next = {1'b0, late_slots};
+        for (int slot = 0; slot < 2; slot++) begin
+            if (slot_leave[slot] != '0 && slot_full[slot]) begin
+                slot_full_next[slot] = 1'b0;
+                late_next = late_next + 9'(slot_leave[slot]) - 9'd1;
+            end else begin
+                late_next = late_next + 9'(slot_leave[slot]);
+            end
+        end
 
         if (input_valid && discarding) begin
             if (input_last) begin
@@ -98,7 +111,10 @@ module tap_writer #(
                 record_next = '0;
                 offset_next = '0;
                 if (input_last) begin
-                    slot_full_next[write_slot] = 1'b1;
+                    if (late_next != '0)
+                        late_next = late_next - 9'd1;
+                    else
+                        slot_full_next[write_slot] = 1'b1;
                     write_slot_next = !write_slot;
                     place_next = {!write_slot, 9'd0};
                 end else begin
@@ -130,8 +146,12 @@ module tap_writer #(
             place_next = '0;
             discarding_next = 1'b0;
             slot_full_next = '0;
+            late_next = '0;
             framing_next = 1'b0;
         end
+
+        if (late_next > LATE_LIMIT)
+            late_next = LATE_LIMIT;
     end
 
     always_ff @(posedge clk) begin
@@ -141,6 +161,7 @@ module tap_writer #(
         place <= place_next;
         discarding <= discarding_next;
         slot_full <= slot_full_next;
+        late_slots <= late_next[7:0];
         tap_framing_event <= framing_next;
     end
 

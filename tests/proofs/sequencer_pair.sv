@@ -84,8 +84,7 @@ module sequencer_pair (
         logic         load_start;
         logic         load_slot;
         logic [3:0]   load_symbol;
-        logic         slot_release;
-        logic         slot_release_index;
+        logic [1:0][1:0] slot_leave;
         logic [7:0]   status;
         logic [12:0]  state;
     } side_t;
@@ -116,8 +115,7 @@ module sequencer_pair (
         .config_subcarriers (config_subcarriers),
         .config_shift       (config_shift),
         .slot_full          (slot_full),
-        .slot_release       (original.slot_release),
-        .slot_release_index (original.slot_release_index),
+        .slot_leave         (original.slot_leave),
         .tap_framing_event  (tap_framing_event),
         .pair_order_event   (pair_order_event),
         .sum_clip           (sum_clip),
@@ -150,8 +148,7 @@ module sequencer_pair (
         .config_subcarriers (config_subcarriers),
         .config_shift       (config_shift),
         .slot_full          (slot_full),
-        .slot_release       (mutant.slot_release),
-        .slot_release_index (mutant.slot_release_index),
+        .slot_leave         (mutant.slot_leave),
         .tap_framing_event  (tap_framing_event),
         .pair_order_event   (pair_order_event),
         .sum_clip           (sum_clip),

@@ -228,8 +228,7 @@ module tap_load (
     logic             pass_start;
     logic             pass_buffer;
     logic             lanes_busy;
-    logic             slot_release;
-    logic             slot_release_index;
+    logic [1:0][1:0] slot_leave;
     logic [7:0]       status;
     logic [12:0]      state;
 
@@ -256,8 +255,7 @@ module tap_load (
         .config_subcarriers (config_subcarriers),
         .config_shift       (config_shift),
         .slot_full          (slot_full),
-        .slot_release       (slot_release),
-        .slot_release_index (slot_release_index),
+        .slot_leave         (slot_leave),
         .tap_framing_event  (tap_framing_event),
         .pair_order_event   (original.pair_order_event),
         .sum_clip           (2'b00),
