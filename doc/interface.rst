@@ -96,15 +96,17 @@ A tap record is one 64-bit beat, with the fields below.
    =====  =============  ============================================
 
 A slot is 168 x LANES records (336 with two lanes): 14 symbols of LANES lanes of 12 entries, in that
-order, with TLAST on the last. The framing rule of a slot is in the plan, section 5. TREADY is 1 while
-the slot that the writer fills is empty and the core is out of reset.
+order, with TLAST on the last. The framing rule of a slot is in the plan, section 5. TREADY leaves a
+flop. It is 1 while the slot that the writer fills is empty and the core is out of reset, except in
+the cycle after the slot's last record (168 x LANES - 1) is taken.
 
 -----------------
 5 Register map
 -----------------
 
 Addresses are byte addresses of 32-bit registers. Addresses not listed read as 0 and ignore writes,
-with an OKAY response. Bits not listed read as 0 and ignore writes. The registers are listed below.
+with an OKAY response. Bits not listed read as 0 and ignore writes. Register writes change only the
+bytes whose WSTRB bit is 1. The registers are listed below.
 
 .. table:: Registers
 
@@ -168,7 +170,8 @@ flag and reads STATUS bits 7:6 as 0.
    1     SLOT1_FULL     tap slot 1 is full
    2     OPEN           a symbol is open
    3     PREPARED       a symbol is open, or prepared with its first weights ready
-   7:4   SYMBOL         number of the prepared or open symbol
+   7:4   SYMBOL         number of the prepared or open symbol, else of the last
+                        load started (0 after a core reset)
    8     LOADER_SLOT    slot of the loader's position
    12:9  LOADER_SYMBOL  symbol of the loader's position
    16    CORE_RESET     the core domain is in reset
@@ -200,9 +203,15 @@ the table before the taps that use it.
 The slave keeps to the AXI4-Lite protocol with one write and one read outstanding. AWREADY and WREADY
 are independent, so AW and W may come in either order or together. BVALID follows once both have been
 accepted and the write is made. ARREADY is high when no read is outstanding, and RVALID follows the
-read. Every READY and VALID output leaves a flop. Register accesses complete in a few cycles of
-axil_clk. A table access also waits for the core side, at most a load (46 cycles of clk) plus a few
-cycles.
+read. Every READY and VALID output leaves a flop. A register access is answered one axil_clk cycle
+after it is taken: RVALID rises at the edge after the one that takes AR, and BVALID at the edge after
+the one that takes the later of AW and W.
+
+A table access also waits for the core side, where the loader goes first and holds the table for
+12 x LANES + 3 cycles of clk in each load. Its RVALID or BVALID rises at most 36 x LANES + 24 cycles
+of clk after the access is taken (96 with two lanes, 132 with three). This allows for three loads: a
+write waits for at most one load before its read and one before its write-back, and an access taken
+while one of the other kind is at the table waits for that access first. Every table access completes.
 
 ----------------
 7 Resets

@@ -93,6 +93,7 @@ Taking edge 1 as the first rising edge of the domain's clock after the reset inp
 
 - A transfer can complete on a port of the domain at edges 1 to 3, and at no later edge while the
   reset input is low. A sample beat or tap record accepted at those edges is discarded by the reset.
+  A sum beat due at edges 1 to 3 is still given, and later ones are lost.
 - The logic of the domain takes its reset state at edge 4.
 
 Taking edge 1 as the first rising edge after the reset input rises, the logic runs from edge 4, and
@@ -203,7 +204,8 @@ Each lane keeps two accumulators. The run accumulator sums the entries of the la
 head accumulator sums the entries at the start of the lane that continue the last pair of the previous
 lane. After each counted entry that is not a head entry, the lane writes the rounded weight of its
 current pair. In the slot of entry 11 (cycle P+14) it writes its last pair once more, now with the
-head accumulator of the next lane added exactly before rounding. A pair spread over the end of lane L
+head accumulator of the next lane added exactly before rounding. This write stands in for entry 11's
+own write, so it is one write and counts once for WEIGHT_CLIP. A pair spread over the end of lane L
 and the start of lane L+1 is thus rounded once, and its last written weight is the full sum.
 
 4.3 Pair runs
@@ -324,7 +326,10 @@ is requested after a reset, when a symbol closes normally, and by an abandon (se
 starts when the slot of the position is full and no pass is running. It copies SUBCARRIERS (N) and
 SHIFT from the register file, reads the 12 x LANES records of the symbol and the rotation step of each
 record's delay, and writes value c/2, step and run marks into the tap files. The symbol is then
-prepared, and its passes begin with buffer 0. A load takes at most 12 x LANES + 10 cycles.
+prepared, and its passes begin with buffer 0. A load takes at most 12 x LANES + 10 cycles. With the
+loader waiting at symbol 0 of a slot, the earliest beat that can open that symbol is taken
+12 x LANES + 23 cycles after the edge that takes the slot's last record (47 cycles with two lanes, 59
+with three), so the host completes a slot at least that long before its symbol 0.
 
 When the loader has loaded symbol 13, it marks the slot empty and moves to symbol 0 of the other slot.
 Otherwise it moves to the next symbol of the same slot.
@@ -341,8 +346,8 @@ outcome given by the first row that fits in the table below.
    ===================================  ==============================================  ==========================
    Accepted beat                        Outcome                                         Sum beat
    ===================================  ==============================================  ==========================
-   TUSER, no symbol open, symbol m      opens symbol m at subcarrier 0                  weights of subcarrier 0
-   prepared and its first buffer full
+   TUSER, no symbol open, symbol m      opens symbol m at subcarrier 0, and closes it   weights of subcarrier 0
+   prepared and its first buffer full   when N is 1
    TUSER, no symbol open, otherwise     SYMBOL_SKIP, abandon, position m+1              zero
    TUSER, a symbol open                 closes it, EARLY_START, abandon, position m+1    zero
    no TUSER, a symbol open              subcarrier k, the N-th closes the symbol        weights of subcarrier k
@@ -414,8 +419,9 @@ The table below gives the outcome wherever two requests can meet on one address 
    Requests                               Outcome
    =====================================  ================================================================
    host table access and loader reads     the loader goes first; a host access waits while a load reads the
-                                          table, then completes. A write that completes before a load starts
-                                          is used by that load.
+                                          table, for at most three loads in all (bound in the interface
+                                          specification, section 6), then completes. A write that completes
+                                          before a load starts is used by that load.
    host table read and write together     the write is made first
    host register read and write together  the read returns the value before the write
    writer and loader on the tap store     never meet: the slots lie in different SRAMs
@@ -431,7 +437,8 @@ The table below gives the outcome wherever two requests can meet on one address 
 
 The register file is an AXI4-Lite slave on axil_clk (map in the interface specification). It serves
 one write and one read at a time. AW and W are accepted in either order, and the write is made when
-both have been taken. Register reads and writes take effect in the register file at once. A rotation
+both have been taken. A register write is made at the axil_clk edge at which BVALID rises, and a load
+that starts after that edge uses it. Register reads take effect in the register file at once. A rotation
 table access passes to the core domain through a four-phase request and acknowledge handshake, which
 is timed as a synchronous path. The core side makes the access when the loader is not reading the
 table. A table write reads the 64-bit word, merges the written bytes of one part, and writes the word
