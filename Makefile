@@ -300,7 +300,7 @@ check: $(BUILD)/3_4_detail_place.odb
 # Verification
 # ----------------------------------------------------------------------------
 
-UNIT_BENCHES := prefix_adder_tb recursion_lane_tb combining_tb register_file_tb tap_loader_tb sequencer_tb
+UNIT_BENCHES := prefix_adder_tb recursion_lane_tb combining_tb register_file_tb tap_loader_tb sequencer_tb tap_writer_tb
 SRAM_MODEL   := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 SIGNOFF_CFG  := signoff/lauter.toml
 

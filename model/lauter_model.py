@@ -387,6 +387,7 @@ class Lauter:
         self.entered = False
         self.load_requested = True
         self.loading = None
+        self.last_load = 0
         self.target = None
         self.leaving = []
         self.prepared = None
@@ -421,11 +422,14 @@ class Lauter:
 
     def state(self):
         value = int(self.slot_full[0]) | int(self.slot_full[1]) << 1
+        symbol = self.last_load
         if self.open is not None:
-            value |= 1 << 2 | 1 << 3 | self.open.symbol << 4
+            value |= 1 << 2 | 1 << 3
+            symbol = self.open.symbol
         elif self.prepared is not None:
-            value |= 1 << 3 | self.prepared.symbol << 4
-        value |= self.position[0] << 8 | self.position[1] << 9
+            value |= 1 << 3
+            symbol = self.prepared.symbol
+        value |= symbol << 4 | self.position[0] << 8 | self.position[1] << 9
         return value
 
     # tap stream
@@ -490,6 +494,7 @@ class Lauter:
         subcarriers = self.subcarriers_register or 4096
         self.loading = PreparedSymbol(slot, symbol, records, self.table, subcarriers,
                                       self.shift_register)
+        self.last_load = symbol
         self.load_requested = False
         if symbol == SYMBOLS - 1:
             self.position = (slot ^ 1, 0)

@@ -765,7 +765,7 @@ def late_thirteen(case):
     # the next period from slot 1, then a new slot in slot 0
     for number in range(lm.SYMBOLS):
         short_symbol(case, number)
-    case.state(0x1F0F)
+    case.state()
     case.send_taps(slot_words(slots[2]))
     case.wait_taps()
     short_symbol(case, 0)
@@ -805,7 +805,7 @@ def pending_skips(case):
     # the rest of the period from slot 1, then a new slot in slot 0
     for number in range(1, lm.SYMBOLS):
         short_symbol(case, number)
-    case.state(0x1F0F)
+    case.state()
     case.send_taps(slot_words(slots[2]))
     case.wait_taps()
     short_symbol(case, 0)
@@ -834,7 +834,7 @@ def late_slot(case):
         case.beat(0, 1)
     case.wait_done()
     assert case.model.late_slots == 1 and case.model.position == (1, 0)
-    case.state(0x1F0F)
+    case.state()
     case.status()
     case.clear_status()
 
@@ -844,7 +844,7 @@ def late_slot(case):
     case.send_taps(slot_words(writes[0]))
     case.wait_taps()
     assert case.model.late_slots == 0 and case.model.writer_slot == 1
-    case.state(0x1F0F)
+    case.state()
     case.send_taps(slot_words(writes[1]) + slot_words(writes[2]) + slot_words(writes[3]))
     case.poll_prepared()
 

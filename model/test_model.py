@@ -463,6 +463,32 @@ def test_core_reset_clears_late_slots_and_pending_abandons():
     assert model.loading is None and model.position == (0, 0) and not model.entered
 
 
+def test_state_symbol_is_the_last_load_when_none_is_prepared():
+    model = lm.Lauter(table={d: unit_step(d) for d in range(4)}, subcarriers_register=1)
+    assert model.state() == 0
+    model.send_taps(slot_words(simple_slot(1)))
+    play(model, range(14))
+    assert model.prepared is None and model.open is None
+    assert model.state() == 13 << 4 | 1 << 8
+
+    # An abandon with no slot to load keeps the number of the last load.
+    skip(model, 4)
+    assert model.loading is None and model.position == (1, 5)
+    assert model.state() == 13 << 4 | 1 << 8 | 5 << 9
+
+    # The number changes as the load starts, before the symbol is prepared.
+    model.hold_loads = True
+    model.send_taps(slot_words(simple_slot(2)))
+    assert model.loading.symbol == 5 and model.prepared is None
+    assert model.state() == 0b10 | 5 << 4 | 1 << 8 | 6 << 9
+    model.hold_loads = False
+    model.settle()
+    assert model.state() == 0b10 | 1 << 3 | 5 << 4 | 1 << 8 | 6 << 9
+
+    model.reset_core()
+    assert model.state() == 0
+
+
 # ----------------------------------------------------------------------------
 # Clipping flags
 # ----------------------------------------------------------------------------

@@ -50,8 +50,7 @@ module sequencer_tb;
     logic [11:0] config_subcarriers = 12'd5;
     logic [4:0]  config_shift = 5'd7;
     logic [1:0]  slot_full = '0;
-    logic        slot_release;
-    logic        slot_release_index;
+    logic [1:0][1:0] slot_leave;
     logic        tap_framing_event = 1'b0;
     logic        pair_order_event = 1'b0;
     logic [1:0]  sum_clip = '0;
@@ -83,8 +82,7 @@ module sequencer_tb;
         .config_subcarriers (config_subcarriers),
         .config_shift       (config_shift),
         .slot_full          (slot_full),
-        .slot_release       (slot_release),
-        .slot_release_index (slot_release_index),
+        .slot_leave         (slot_leave),
         .tap_framing_event  (tap_framing_event),
         .pair_order_event   (pair_order_event),
         .sum_clip           (sum_clip),
@@ -104,6 +102,7 @@ module sequencer_tb;
     always_ff @(posedge clk)
         cycle <= cycle + 1;
 
+    int       load_cycles = LOAD_CYCLES;
     int       load_timer = 0;
     int       loads = 0;
     bit       last_load_slot;
@@ -131,7 +130,7 @@ module sequencer_tb;
                 $display("FAIL: cycle %0d load_start while lanes busy", cycle);
                 errors <= errors + 1;
             end
-        end else if (load_timer == LOAD_CYCLES - 1) begin
+        end else if (load_timer == load_cycles - 1) begin
             load_timer <= 0;
             load_done <= 1'b1;
             load_done_cycle <= cycle + 1;
@@ -156,13 +155,49 @@ module sequencer_tb;
     assign lanes_busy = pass_start || lane_timer != 0;
 
     int releases = 0;
+    int late_leaves = 0;
+
+    // A slot left while full is emptied once, and every other leave of it
+    // is counted lost, as the tap writer does.
+    always_ff @(posedge clk) begin
+        int emptied;
+        int lost;
+
+        emptied = 0;
+        lost = 0;
+        for (int slot = 0; slot < 2; slot++) begin
+            if (rst_n && slot_leave[slot] != '0) begin
+                if (slot_full[slot]) begin
+                    emptied++;
+                    slot_full[slot] <= 1'b0;
+                    lost += int'(slot_leave[slot]) - 1;
+                end else begin
+                    lost += int'(slot_leave[slot]);
+                end
+            end
+        end
+        releases <= releases + emptied;
+        late_leaves <= late_leaves + lost;
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot handover monitor
+    // ------------------------------------------------------------------------
+
+    // The clean-up is the one edge that clears both buffers, so a handover
+    // outside it can only be the release after a load of symbol 13.
+    int              cleanups = 0;
+    logic [1:0][1:0] cleanup_leave = '0;
+    logic            done_before = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (rst_n && slot_release) begin
-            releases <= releases + 1;
-            slot_full[slot_release_index] <= 1'b0;
-            if (!slot_full[slot_release_index]) begin
-                $display("FAIL: cycle %0d release of empty slot %0d", cycle, slot_release_index);
+        done_before <= load_done;
+        if (rst_n && weight_clear == 2'b11) begin
+            cleanups <= cleanups + 1;
+            cleanup_leave <= slot_leave;
+        end else if (rst_n && slot_leave != '0) begin
+            if (!done_before || last_load_symbol != 13 || slot_leave != (last_load_slot ? 4'b0100 : 4'b0001)) begin
+                $display("FAIL: cycle %0d slot_leave %b outside a clean-up", cycle, slot_leave);
                 errors <= errors + 1;
             end
         end
@@ -272,6 +307,8 @@ module sequencer_tb;
         errors++;
     endtask
 
+    int beat_cycle = 0;
+
     task automatic idle(input int count);
         repeat (count) @(negedge clk);
     endtask
@@ -284,6 +321,7 @@ module sequencer_tb;
 
         @(negedge clk);
         previous = status;
+        beat_cycle = cycle;
         beat_valid = 1'b1;
         beat_user = {4'(symbol), first};
         beat_last = last;
@@ -378,6 +416,43 @@ module sequencer_tb;
             fail($sformatf("%s flags %b did not stay set", name, status & ~previous));
     endtask
 
+    // TUSER beats 12 cycles apart, every one of them taken while the same
+    // load runs
+    task automatic held_skips(input string name, input int symbols [4], input int count, input logic [7:0] flags);
+        int start;
+        int start_loads;
+
+        start = load_start_cycle;
+        start_loads = loads;
+        if (!load_busy)
+            fail($sformatf("%s, no load running", name));
+        for (int i = 0; i < count; i++)
+            beat($sformatf("%s, TUSER %0d", name, symbols[i]), 1, symbols[i], 0, 0, 0, 0, i == 0 ? flags : '0);
+        if (loads != start_loads || (load_done_cycle > start && load_done_cycle <= beat_cycle))
+            fail($sformatf("%s, load ended before the last beat", name));
+    endtask
+
+    task automatic wait_cleanup(input string name, input int earlier);
+        int start;
+
+        start = cycle;
+        while (cleanups == earlier && cycle - start < 200)
+            @(negedge clk);
+        if (cleanups != earlier + 1)
+            fail($sformatf("%s, %0d clean-ups, expected one", name, cleanups - earlier));
+        idle(2);
+    endtask
+
+    task automatic check_leaves(input string name, input logic [1:0][1:0] leave, input int emptied, input int lost,
+                                input int start_releases, input int start_late);
+        if (cleanup_leave !== leave)
+            fail($sformatf("%s, slot_leave %0d and %0d at the clean-up, expected %0d and %0d", name,
+                           cleanup_leave[0], cleanup_leave[1], leave[0], leave[1]));
+        if (releases - start_releases != emptied || late_leaves - start_late != lost)
+            fail($sformatf("%s, %0d slots emptied and %0d lost, expected %0d and %0d", name,
+                           releases - start_releases, late_leaves - start_late, emptied, lost));
+    endtask
+
     function automatic logic [12:0] state_word(input int loader_symbol, input bit loader_slot, input int symbol,
                                                input bit prepared, input bit open, input logic [1:0] full);
         return {4'(loader_symbol), loader_slot, 4'(symbol), prepared, open, full};
@@ -397,6 +472,10 @@ module sequencer_tb;
     end
 
     initial begin
+        int start_releases;
+        int start_late;
+        int start_cleanups;
+
         idle(4);
         rst_n = 1'b1;
         idle(20);
@@ -619,6 +698,76 @@ module sequencer_tb;
         idle(15);
         open_symbol("just in time", 1, 3, 0);
         beat("symbol 1 k1", 0, 0, 0, 1, 0, 3, '0);
+
+        // ------------------------------------------------------------------------
+        // Abandons held behind one long load
+        // ------------------------------------------------------------------------
+
+        // A load of 46 cycles, as with three lanes, has room for four TUSER
+        // beats, so both slots can be left twice before the clean-up.
+        rst_n = 1'b0;
+        idle(4);
+        config_subcarriers = 12'd4;
+        config_shift = 5'd5;
+        slot_full = 2'b01;
+        load_cycles = 46;
+        rst_n = 1'b1;
+        wait_load(0, 0);
+
+        // slot 0 twice, slot 1 once, then symbol 4 of slot 1
+        start_releases = releases;
+        start_late = late_leaves;
+        start_cleanups = cleanups;
+        abandon_watch = 1'b1;
+        held_skips("slot 0 twice", '{13, 13, 13, 4}, 4, 6'b000100);
+        wait_cleanup("slot 0 twice", start_cleanups);
+        check_leaves("slot 0 twice", {2'd1, 2'd2}, 1, 2, start_releases, start_late);
+        check_state("slot 0 twice", state_word(5, 1, 0, 0, 0, 2'b00));
+        clear_status(6'b000100);
+        slot_full = 2'b10;
+        wait_load(1, 5);
+
+        // both slots twice
+        start_releases = releases;
+        start_late = late_leaves;
+        start_cleanups = cleanups;
+        abandon_watch = 1'b1;
+        held_skips("both twice", '{13, 13, 13, 13}, 4, 6'b000100);
+        wait_cleanup("both twice", start_cleanups);
+        check_leaves("both twice", {2'd2, 2'd2}, 1, 3, start_releases, start_late);
+        check_state("both twice", state_word(0, 1, 5, 0, 0, 2'b00));
+        clear_status(6'b000100);
+
+        // ------------------------------------------------------------------------
+        // Slot fullness judged at the clean-up
+        // ------------------------------------------------------------------------
+
+        // During the load of symbol 13 of slot 1 the first 13 stays in slot 0,
+        // the second leaves slot 0 while it is empty and the third leaves slot 1.
+        // Slot 0 is then filled before the clean-up, and slot 1, released by
+        // its symbol 13, stays empty.
+        load_cycles = LOAD_CYCLES;
+        slot_full = 2'b10;
+        wait_load(1, 0);
+        wait_prepared();
+        load_cycles = 46;
+        beat("skip to 12 of slot 1", 1, 12, 0, 0, 0, 0, 6'b000100);
+        wait_load(1, 13);
+        start_releases = releases;
+        start_late = late_leaves;
+        start_cleanups = cleanups;
+        abandon_watch = 1'b1;
+        held_skips("filled late", '{13, 13, 13, 0}, 3, '0);
+        if (slot_full[0] || cleanups != start_cleanups)
+            fail("filled late, slot 0 full or clean-up before the fill");
+        slot_full[0] = 1'b1;
+        wait_cleanup("filled late", start_cleanups);
+        check_leaves("filled late", {2'd1, 2'd1}, 2, 1, start_releases, start_late);
+        check_state("filled late", state_word(0, 0, 13, 0, 0, 2'b00));
+        idle(20);
+        if (loads != loads_checked)
+            fail("filled late, load from a slot emptied at the clean-up");
+        clear_status(6'b000100);
 
         if (errors == 0)
             $display("PASS: sequencer_tb, %0d loads, %0d releases", loads, releases);
