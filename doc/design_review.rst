@@ -10,7 +10,8 @@ The plan was reviewed twice before design work, each time by reviewers who had o
 and the plan, and who worked concrete cases through it. The table below keeps each fault that held,
 with its severity, the fix now in the specification, and the test or run that covers it. Run names
 are those of the top-level testbench (``+test=NAME``). Rows R1 to R11 come from the first review and
-S1 to S6 from the second.
+S1 to S6 from the second. Rows V1 to V3 are faults that verification against the specification found
+later in the slot handling, which changed the plan, sections 5, 6.2 and 6.3.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -106,3 +107,18 @@ S1 to S6 from the second.
      - serious
      - A slot is full only with TLAST on its last record. Otherwise TAP_FRAMING is set, records are discarded up to TLAST and the slot restarts.
      - framing, reset_core
+   * - V1
+     - A start of symbol 13 during the load of symbol 13 moved the loader across a second slot boundary and emptied the next slot.
+     - serious
+     - An abandon's position is formed at its beat from the position that the running load leaves. One symbol 13 crosses one boundary.
+     - abandons, framing
+   * - V2
+     - A second abandon replaced a pending abandon of symbol 13, so its slot move was lost.
+     - serious
+     - Pending abandons take effect in order, each slot move once.
+     - abandons, sequencer unit bench
+   * - V3
+     - A slot not full when its period's symbol 13 was abandoned was filled late and used a period later.
+     - serious
+     - The writer drops one completed slot for each period that the loader left without its slot, and the host sends every slot in order.
+     - abandons, tap writer unit bench

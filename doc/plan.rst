@@ -400,12 +400,11 @@ beat to the next symbol's first beat, against the 40,178 cycles that 30 kHz spac
 The sticky flags are kept in the core domain and read in STATUS. Each is set by the event named
 above and cleared by writing 1 to it, or by a core reset. A set in the same cycle as a clear wins.
 
-The two clipping flags (release 1.1) are found far from the status register, so each is registered
+The two clipping flags are found far from the status register, so each is registered
 where its clip is found and reaches STATUS through relay registers. A combining lane registers
 OUTPUT_CLIP with its sum beat's valid at edge n+13, and one relay follows the sum's own relay across
 the die, so the flag is set at edge n+15 with m_axis_sum_tvalid. A recursion lane registers WEIGHT_CLIP with the
-weight at the end of R2, one relay follows, and the flag is set at the end of cycle P+i+4. No path
-that closes in release 1.0 gains logic beyond the load of the saturation decision.
+weight at the end of R2, one relay follows, and the flag is set at the end of cycle P+i+4.
 
 ------------------------------
 7 Requests that can meet
@@ -518,75 +517,3 @@ M7. The static IR drop must stay within 2% of the supply on each rail, with each
 LANES is chosen at the first synthesis as the value, 2 or 3, whose cell count comes nearest 50,000.
 The figures of both syntheses and the choice are recorded in the run records. The SLVT share of cells
 must stay at or under 32%, with LVT as the base threshold voltage.
-
--------------------------
-13 Release 1.1 ECO
--------------------------
-
-Release 1.1 adds the two clipping flags (section 6.5) as an ECO on release 1.0's final layout. The
-release's floorplan, placement, clock trees and routes stay wherever the change does not need them,
-and its RTL and scripts stay as they are, so that make still builds release 1.0. The synthesized
-netlist of the patched RTL gives the new and changed registers, and only the logic that feeds them
-and that the release does not already compute is copied into the release's database. New flops are
-scan flops in the nearest chain, and their clock pins join the nearest leaf of their tree.
-
-The clip detects read nets inside the output saturation and the weight rounding, which lie on the
-release's slowest paths. A release net with new logic loads and less than 100 ps of setup slack at
-SS (placement estimate, new loads included) therefore drives those loads through a BUFx2 placed by
-its nearest release pin, so that it carries one small pin and keeps its route. The new cells are
-then sized for setup with every release cell held, and hold is repaired on the new nets. Release
-cells are locked while the new cells are legalized.
-
-Only nets whose pins changed or moved lose their wires, with the release nets whose M1 or M2 wires
-come within 40 nm of a new cell's metal, since the router cannot move a held wire off a pin. Those
-nets are routed with every other net held as it is, in up to three rounds that add the held nets
-named by the router's last markers. The router passes a corner between its wire and a held one,
-which it takes as fixed metal, so the spliced database is repaired in a session in which every net
-is regular wiring with its own rules: the nets that the checker's markers name are routed again
-there, and the router may move neighbours at its markers.
-
-The size of the change is bounded as follows, and the bounds are the ECO's own sign-off targets.
-
-.. table:: ECO size
-
-   ==============  =====  ==============================================================================
-   Figure          Bound  Derivation
-   ==============  =====  ==============================================================================
-   cells added     200    14 flops; about 10 gates for the two combining lanes' flags (an OR of four
-                          saturation decisions and the phase terms), 16 for the recursion lanes' (the
-                          sign-extension tests and the write enable), 10 for the relays, set and clear
-                          of two STATUS bits, 4 for their clears in the register file and 32 for the
-                          read multiplexer of s_axil_rdata bits 9:6; half as much again for the
-                          mapping, 8 buffers on the long wires from the lanes, 8 hold buffers and up
-                          to 55 tap buffers
-   cells removed   40     the old cones of s_axil_rdata bits 9:6, about 8 gates and 2 hold buffers each
-   cells moved     0      every release cell is locked
-   nets rerouted   700    the placement's list of 449 nets, one allowance of 50 for the held nets that
-                          the rounds add, and one of 200 for the nets that the repair frees or moves
-   ==============  =====  ==============================================================================
-
-The nets rerouted are derived from the lists that the placement stage writes (report eco_place.txt
-of ECO run E1.2), before the route.
-
-.. table:: Nets rerouted
-
-   ============================================  =====  ===============================================
-   Nets                                          Count  Source
-   ============================================  =====  ===============================================
-   new nets                                      193    one driven by each added cell
-   release nets with new logic loads             140    53 of them now load only a tap buffer
-   release nets with new clock loads             9      leaves that take the 14 new flops
-   release nets with new scan loads              17     scan links and scan enables of the new flops
-   release nets that lost loads                  11     around the removed cones
-   release nets over a new cell's metal          79     M1 or M2 wire within 40 nm of a new pin
-   held nets added by the rounds                 50     15 in ECO run E1.1's three rounds
-   nets freed or moved by the repair             200    185 freed (138 of them held) and 51 moved
-                                                        in the repair trial on E1.1's spliced database
-   total                                         699    bound 700
-   ============================================  =====  ===============================================
-
-The first derivation gave 400. It counted a net for each added cell, one release net gaining a load
-for each, the clock leaves and two scan links for each new flop, and it left out the release nets
-whose wires run over a new cell's pins or obstructions, which must be routed again since the router
-cannot move a held wire off a pin (66 on ECO run E1.1), and every net that the route frees beyond
-its list. ECO run E1.1 then rerouted 416 nets, and the miss stays in its record.

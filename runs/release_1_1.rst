@@ -6,7 +6,7 @@ E1.2 replaced it (record Release 1.1 ECO run E1.2).
 
 Release 1.1 adds the STATUS flags OUTPUT_CLIP and WEIGHT_CLIP and ID version
 2 (interface specification, section 5) as an ECO on release 1.0's final
-layout (plan, section 13). This record gives the ECO run on the release
+layout (plan, section 13, as at commit 88c9cc9). This record gives the ECO run on the release
 run's final database, made stage by stage with the make targets of the ECO
 (``make eco_place``, then the route, the final database and the sign-off).
 
