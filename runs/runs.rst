@@ -67,6 +67,11 @@ E1.2   LVT RVT         routed   +16.2     0           +5.7      0         0     
 E1.2   LVT RVT         signoff  +16.2     0           +5.7      0         0          8,903       7.56
 R1.1   LVT RVT         signoff  +16.3     0           +4.5      0         0          8,884       7.56
 R1.1   LVT RVT         signoff  +16.2     0           +5.7      0         0          8,903       7.56
+16     LVT RVT         cts      -5.7      -9.6        +7.9      none      none       not run     not run
+16     LVT RVT         groute   -19.9     -60.9       +0.2      0         not run    not run     not run
+16     LVT RVT         routed   -26.5     -130.0      -3.6      0         0          not run     not run
+16     LVT RVT         eco      +15.3     0           +5.2      0         0          not run     5.99
+16     LVT RVT         signoff  +16.1     0           +2.1      0         0          8,937       5.99
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -120,6 +125,13 @@ clean checkout of commit 88c9cc9 with an empty build folder (record Release
 figures equal run R1.0's, and the second its ECO, whose figures equal ECO
 run E1.2's.
 
+Run 16 is the layout of release 1.2, whose RTL holds release 1.1's flags and
+the repaired slot handling and whose shift mode times the scan enable tree
+(record Run 16). It is ``make signoff`` with the flow inputs of commit
+c681d57, which commit 9dd3b01 keeps, signed off with ``--record``. Its rows
+from the tree on give hold at FF in either mode, and its area is the
+sign-off's cell area without fill and taps.
+
 Releases
 ========
 
@@ -130,6 +142,7 @@ Release  Commit   Runs                              Verdict                     
 =======  =======  ================================  ===============================  ==========
 1.0      45d9af2  run 15, release run R1.0          SIGNOFF PASS lauter, 29 passed   2026-12-24
 1.1      88c9cc9  release run R1.1; ECO runs E1.1   SIGNOFF PASS lauter, 29 passed,  2026-12-25
-                  (failed) and E1.2                 and lauter-eco, 30 passed; route
-                                                    check in signoff/pending
+                  (failed) and E1.2                 and lauter-eco, 30 passed;
+                                                    route check in signoff/pending
+1.2      9dd3b01  run 16                            SIGNOFF PASS lauter, 29 passed   2026-12-25
 =======  =======  ================================  ===============================  ==========
