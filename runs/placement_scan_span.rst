@@ -24,8 +24,9 @@ toward the multiplier that it feeds, away from the file bits behind it.
 Fix
 ---
 
-The functional SDC now holds ``scan_en`` at 0 by case analysis, and the scan
-enable tree is timed in the shift mode at 10 ns. Before legalization, each
+The functional SDC now holds ``scan_en`` at 0 by case analysis. The shift
+SDC of this run held it at 1, so the scan enable tree was timed in neither
+mode until run 16, whose shift SDC leaves it free (record Run 16). Before legalization, each
 operand register of a tap file or weight file is moved to the middle of the
 box around the file bits that feed it (686 registers). Setup timing after the
 move is given below.
