@@ -168,12 +168,31 @@ models at SS, TT and FF (954 port slacks each within 8 ps of the flat
 block) and the timing netlist with its parasitics all passed, and
 ``make views_check_damaged`` caught all 5 damaged views.
 
-5 Not run
+5 Release run R1.2
+------------------
+
+Release run R1.2 is ``make signoff THREADS=8`` from a clean checkout of
+commit 7f715be with an empty build folder, begun at 17:29 and not
+continued (1 h 57 min). Every stage database from the scan stage to final.odb is
+MD5-equal to run 16's, and so are final.def and final.v. The SPEF files
+differ only in their date line. Its CI run (commit 7f715be, a clean clone,
+an empty HOME) shared the machine with its first stages and passed in
+1,715 s. ``make final_checks`` passed as on run 16, and its ``make signoff``
+ended:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lauter: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock comparison had no locked files to compare in the clone's folder,
+so it counts as not applicable there. It passed on run 16. Before it, ``make final gds`` in run 16's tree found every stage stamp
+unchanged and rebuilt nothing. The first start of run 16 left its stage
+times in stage_times.csv above the second's.
+
+6 Not run
 ---------
 
-The layout was not made again from a clean checkout of a commit, so run 16
-rests on the stage stamps: every input of every stage is in commit c681d57
-and unchanged since, and ``make final gds`` in the tree of commit 9dd3b01
-afterwards found every stamp unchanged and rebuilt nothing. The first
-start's stage times stay in its stage_times.csv above the second's. No run tried to widen the shift-mode
-hold margin of the reset input or the clock tree spread.
+No run tried to widen the shift-mode hold margin of the reset input or the
+clock tree spread. The views were built and read back on run 16's build
+folder only.

@@ -72,6 +72,7 @@ R1.1   LVT RVT         signoff  +16.2     0           +5.7      0         0     
 16     LVT RVT         routed   -26.5     -130.0      -3.6      0         0          not run     not run
 16     LVT RVT         eco      +15.3     0           +5.2      0         0          not run     5.99
 16     LVT RVT         signoff  +16.1     0           +2.1      0         0          8,937       5.99
+R1.2   LVT RVT         signoff  +16.1     0           +2.1      0         0          8,937       5.99
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -130,7 +131,9 @@ the repaired slot handling and whose shift mode times the scan enable tree
 (record Run 16). It is ``make signoff`` with the flow inputs of commit
 c681d57, which commit 9dd3b01 keeps, signed off with ``--record``. Its rows
 from the tree on give hold at FF in either mode, and its area is the
-sign-off's cell area without fill and taps.
+sign-off's cell area without fill and taps. Run R1.2 is the release run of
+release 1.2, one ``make signoff`` from a clean checkout of commit 7f715be,
+whose databases equal run 16's (record Run 16, section 5).
 
 Releases
 ========
@@ -144,5 +147,6 @@ Release  Commit   Runs                              Verdict                     
 1.1      88c9cc9  release run R1.1; ECO runs E1.1   SIGNOFF PASS lauter, 29 passed,  2026-12-25
                   (failed) and E1.2                 and lauter-eco, 30 passed;
                                                     route check in signoff/pending
-1.2      9dd3b01  run 16                            SIGNOFF PASS lauter, 29 passed   2026-12-25
+1.2      7f715be  run 16, release run R1.2          SIGNOFF PASS lauter, 29 passed   2026-12-25
+                                                    (R1.2: 28, lock not applicable)
 =======  =======  ================================  ===============================  ==========

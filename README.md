@@ -14,11 +14,13 @@ the repaired slot handling of the plan, sections 5, 6.2 and 6.3, and its shift m
 enable tree. The design is **signed off**: run 16, `make signoff THREADS=8` with the flow inputs of
 commit c681d57 (kept unchanged by commit 9dd3b01, whose CI passed) and an empty build folder, ends
 `SIGNOFF PASS lauter` (29 checks passed, after a run with `--record` that renewed runs/signoff.csv)
-with an empty [signoff/pending](signoff/pending), every own check passes on
-its final layout, and the hand-off views built from it are read back by `make views_check`
-(record Run 16). The layout was made once, and not again from a clean checkout. runs/signoff.csv
-holds its figures. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), the integration notes in
+with an empty [signoff/pending](signoff/pending), every own check passes on its final layout, and
+the hand-off views built from it are read back by `make views_check` (record Run 16). Release run
+R1.2, one `make signoff THREADS=8` from a clean checkout of commit 7f715be with an empty build
+folder, gave run 16's final database byte for byte and ended `SIGNOFF PASS lauter` (28 passed, the
+lock comparison not applicable in the clone's folder) in 1 h 57 min (record Run 16, section 5).
+runs/signoff.csv holds the figures of both runs. The specification is [doc/plan.rst](doc/plan.rst),
+the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst).
 
@@ -31,7 +33,7 @@ are its figures.
 |---|---|---|---|
 | 1.0 | 45d9af2 | run 15, release run R1.0 | SIGNOFF PASS lauter, 29 passed |
 | 1.1 | 88c9cc9 | ECO on release 1.0 (ECO run E1.2, release run R1.1) | SIGNOFF PASS lauter-eco, 30 passed; its route check stayed open |
-| 1.2 | 9dd3b01 | run 16 | SIGNOFF PASS lauter, 29 passed |
+| 1.2 | 7f715be | run 16, release run R1.2 | SIGNOFF PASS lauter, 29 passed |
 
 ## Targets
 
@@ -184,10 +186,10 @@ the content of its inputs changes.
 - The scan enable tree is a chain of BUFx24 buffers from repair_design, whose latest SE pin lies
   1,744 ps behind the port at SS. It meets the 10 ns shift period with 5,111.9 ps to spare, and no
   balanced tree was built for it.
-- Run 16 was made once, with the flow inputs of commit c681d57, and not again from a clean checkout.
-  On one machine runs repeat exactly at the pinned thread counts. A run of release 1.0's commit
-  reported from another machine of the same kind differed from the detailed route on, by 7.5 ps of
-  routed setup and 0.9 ps of signed-off setup (record Release 1.0 run, section 3).
+- On one machine runs repeat exactly at the pinned thread counts: release run R1.2 gave run 16's
+  databases byte for byte. A run of release 1.0's commit reported from another machine of the same
+  kind differed from the detailed route on, by 7.5 ps of routed setup and 0.9 ps of signed-off setup
+  (record Release 1.0 run, section 3).
 - The ID register still reads version 2, as in release 1.1, so software cannot tell release 1.2's
   slot handling from release 1.1's by the ID.
 - A host must send every slot period's slot in order, late ones too, and never fall more than 255
