@@ -462,7 +462,8 @@ reads version 2. Release 1.2 changes what a host sees in three ways:
 * The scan enable tree is timed in the shift mode, with the budget of section 8.
 
 Release 1.3 is a new layout of the same ports, pins, outline and power grid. The ID register still
-reads version 2. It changes what a host sees in one way: once a load of symbol 13 has moved the
-loader to the other slot, every beat that names symbol 13 or more belongs to that slot period until
-a symbol of the new slot is loaded or a beat names a symbol below 13, so a repeated start of symbol
-13 no longer empties the next slot (plan, section 6.2).
+reads version 2. It changes what a host sees in one way: once a symbol 13 has moved the loader to
+the other slot, by its load or by an abandon that names 13 or more, every beat that names symbol 13
+or more belongs to that slot period until a symbol of the new slot is loaded or a beat names a
+symbol below 13, so a repeated start of symbol 13 no longer empties the next slot (plan, section
+6.2).

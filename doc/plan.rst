@@ -363,9 +363,9 @@ It is decided at the beat, from the position that the running load and the earli
 so abandons that are pending together take effect in order. A running load leaves the position
 after its symbol, which for symbol 13 is symbol 0 of the other slot, so an abandon of m below 13
 during the load of symbol 13 goes to symbol m+1 of the slot that the load moves to. One symbol 13
-moves the loader across one slot boundary. Once a load of symbol 13 has moved the loader, every beat
-that names 13 or more belongs to that symbol's slot period, so an abandon by such a beat, pending or
-not, leaves the loader at symbol 0 of the new slot. The period ends when a symbol of the new slot is
+moves the loader across one slot boundary. Once a symbol 13 has moved the loader, by its load or by
+an abandon that names 13 or more, every beat that names 13 or more belongs to that symbol's slot
+period, so an abandon by such a beat, pending or not, leaves the loader at symbol 0 of the new slot. The period ends when a symbol of the new slot is
 loaded or a beat names a symbol below 13.
 
 6.3 Abandon
