@@ -144,11 +144,11 @@ module sequencer #(
     // abandons act in order. The slot left by a move is judged full or not
     // in the tap writer when the clean-up hands it over, with the number of
     // times it was left, since a long load can see a slot left twice. A
-    // loader that a load of symbol 13 moved stays marked through abandons
-    // that name 13 or more, their clean-up and the opening of symbol 13,
-    // until a symbol of the new slot loads or a beat names a symbol below
-    // 13. However many beats name the period's symbol 13, it then crosses
-    // one slot boundary.
+    // loader that a symbol 13 moved, by its load or by an abandon naming 13
+    // or more, stays marked through later such abandons, their clean-up,
+    // the opening of symbol 13 and the load of the new slot's symbol, until
+    // that load ends or a beat names a symbol below 13. However many beats
+    // name the period's symbol 13, it then crosses one slot boundary.
     logic       base_slot;
     logic [3:0] base_symbol;
     logic       base_entered;
@@ -168,7 +168,7 @@ module sequencer #(
         end else if (load_active) begin
             base_slot = loader_slot;
             base_symbol = loader_symbol + 4'd1;
-            base_entered = 1'b0;
+            base_entered = loader_entered;
         end else begin
             base_slot = loader_slot;
             base_symbol = loader_symbol;
