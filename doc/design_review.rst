@@ -10,8 +10,9 @@ The plan was reviewed twice before design work, each time by reviewers who had o
 and the plan, and who worked concrete cases through it. The table below keeps each fault that held,
 with its severity, the fix now in the specification, and the test or run that covers it. Run names
 are those of the top-level testbench (``+test=NAME``). Rows R1 to R11 come from the first review and
-S1 to S6 from the second. Rows V1 to V4 are faults that verification against the specification found
-later in the slot handling, which changed the plan, sections 5, 6.2 and 6.3.
+S1 to S6 from the second. Rows V1 to V5 are faults that verification against the specification found
+later in the slot handling. V1 to V4 changed the plan, sections 5, 6.2 and 6.3, and V5 was a fault of
+the sequencer alone.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -127,3 +128,8 @@ later in the slot handling, which changed the plan, sections 5, 6.2 and 6.3.
      - serious
      - Beats that name 13 or more belong to the period of the symbol 13 that moved the loader, until a symbol of the new slot loads or a beat names a symbol below 13.
      - abandons, sequencer unit bench
+   * - V5
+     - After an abandon of a period's symbol 13, a beat naming 13 during the load of the new slot's symbol 0 moved the loader across a second slot boundary and emptied the new slot.
+     - serious
+     - The period's mark holds while that load runs, so such a beat leaves the loader at symbol 0 of the new slot.
+     - abandons

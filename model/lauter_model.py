@@ -502,15 +502,26 @@ class Lauter:
             self.entered = True
         else:
             self.position = (slot, symbol + 1)
-            self.entered = False
+
+    def finish_held_load(self):
+        """End the held load alone, so that a load its clean-up starts is held in turn."""
+        assert self.hold_loads and self.loading is not None
+        self._finish_load()
+        self.settle()
 
     def _finish_load(self):
         symbol = self.loading
         self.loading = None
         if symbol.breaks:
             self.flags |= PAIR_ORDER
+
+        # A move by symbol 13 stays marked until a symbol of the new slot has
+        # loaded, because a beat naming 13 while that load runs still belongs
+        # to the slot period of symbol 13.
         if symbol.symbol == SYMBOLS - 1:
             self.slot_full[symbol.slot] = False
+        else:
+            self.entered = False
         self.prepared = symbol
         if self.target is None:
             self._run_passes(symbol)

@@ -974,11 +974,122 @@ def repeated_thirteen(case):
     assert case.model.flags == 0
 
 
+def restarted_thirteen(case):
+    """Symbol 13 named inside the load that its restart starts leaves the loader in the slot it moved to."""
+    subcarriers = 3
+    short_setup(case, subcarriers)
+    writes = [case.random_slot() for _ in range(3)]
+    case.send_taps(slot_words(writes[0]) + slot_words(writes[1]))
+    case.wait_taps()
+    case.send_taps(slot_words(writes[2]))
+    for number in range(lm.SYMBOLS - 1):
+        short_symbol(case, number, subcarriers)
+
+    # Write 3 streams into slot 0 once this load frees it, so the poll
+    # leaves SLOT0_FULL out.
+    case.poll_prepared()
+    assert case.model.prepared.symbol == lm.SYMBOLS - 1 and case.model.position == (1, 0)
+    case.poll(STATE, case.model.state(), 0x1FFE)
+
+    # The restart at the second beat waits for its pass, and the load of
+    # slot 1 symbol 0 then runs from about 9 to 38 cycles after it. The third
+    # TUSER beat of symbol 13 comes 24 cycles after the restart, inside that
+    # load.
+    case.play()
+    case.beat(1 | 13 << 1, 0, gap=0)
+    case.model.hold_loads = True
+    case.beat(1 | 13 << 1, 0)
+    assert case.model.loading.slot == 1 and case.model.loading.symbol == 0
+    case.beat(0, 0)
+    case.beat(1 | 13 << 1, 0)
+    assert case.model.target == (1, 0) and case.model.leaving == []
+    case.beat(0, 1)
+    case.model.hold_loads = False
+    case.model.settle()
+    case.wait_done()
+    assert case.model.slot_full == [True, True] and case.model.position == (1, 1)
+    assert case.model.prepared.slot == 1 and case.model.prepared.symbol == 0
+    assert case.model.state() == 0x30B
+
+    # STATE 300 cycles after the last beat, with symbol 0 of slot 1 prepared
+    case.wait(300 - SETTLE)
+    case.state()
+    case.status()
+    assert case.model.flags == lm.EARLY_START | lm.SYMBOL_SKIP | lm.LAST_MISMATCH | lm.OUTSIDE
+    case.clear_status()
+
+    # period 2 from write 2, then symbol 0 of period 3 from write 3
+    for number in range(lm.SYMBOLS):
+        symbol_from(case, number, writes, 1, subcarriers)
+    assert case.model.slot_full == [True, False] and case.model.position == (0, 1)
+    case.state()
+    symbol_from(case, 0, writes, 2, subcarriers)
+    case.state()
+    case.status()
+    assert case.model.flags == 0
+
+
+def thirteen_over_two_loads(case):
+    """Skips of symbol 13 during its own load and the next leave the loader in the slot it moved to."""
+    short_setup(case)
+    slots = [case.random_slot() for _ in range(3)]
+    case.send_taps(slot_words(slots[0]) + slot_words(slots[1]))
+    case.wait_taps()
+    for number in range(12):
+        short_symbol(case, number)
+
+    # Symbol 12 closes at its second beat without TLAST, and the first
+    # TUSER beat of symbol 13 comes 12 cycles later, while symbol 13 loads.
+    # The clean-up after that load starts the load of slot 1 symbol 0 about
+    # 32 cycles after the close, and it runs over the second TUSER beat of
+    # symbol 13, 48 cycles after the close.
+    case.poll_prepared()
+    case.play()
+    case.beat(1 | 12 << 1, 0, gap=0)
+    case.model.hold_loads = True
+    case.beat(0, 0)
+    case.beat(1 | 13 << 1, 0)
+    assert case.model.target == (1, 0) and case.model.leaving == []
+    case.beat(0, 0)
+    case.model.finish_held_load()
+    assert case.model.loading.slot == 1 and case.model.loading.symbol == 0
+    assert case.model.slot_full == [False, True]
+    case.beat(0, 0)
+    case.beat(1 | 13 << 1, 0)
+    assert case.model.target == (1, 0) and case.model.leaving == []
+    case.beat(0, 1)
+    case.model.hold_loads = False
+    case.model.settle()
+    case.wait_done()
+    assert case.model.slot_full == [False, True] and case.model.position == (1, 1)
+    assert case.model.prepared.slot == 1 and case.model.prepared.symbol == 0
+    assert case.model.state() == 0x30A
+
+    # STATE 300 cycles after the last beat, with symbol 0 of slot 1 prepared
+    case.wait(300 - SETTLE)
+    case.state()
+    case.status()
+    assert case.model.flags == lm.SYMBOL_SKIP | lm.LAST_MISMATCH | lm.OUTSIDE
+    case.clear_status()
+
+    # the next period from slot 1, then a new slot in slot 0
+    for number in range(lm.SYMBOLS):
+        symbol_from(case, number, slots, 1)
+    case.state()
+    case.send_taps(slot_words(slots[2]))
+    case.wait_taps()
+    symbol_from(case, 0, slots, 2)
+    case.state()
+    case.status()
+    assert case.model.flags == 0
+
+
 # The bench allows twelve runs, so these sections share one run. Each
 # section after the first starts from a core reset.
 def abandons():
     case = Case("abandons", 12)
-    sections = (late_thirteen, pending_skips, late_slot, early_thirteen, repeated_thirteen)
+    sections = (late_thirteen, pending_skips, late_slot, early_thirteen, repeated_thirteen,
+                restarted_thirteen, thirteen_over_two_loads)
     for number, section in enumerate(sections, 1):
         if number > 1:
             case.op(OP_RESET, RESET_CORE, 0)

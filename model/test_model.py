@@ -393,6 +393,59 @@ def test_thirteen_restarted_while_open_keeps_the_new_slot():
     assert model.state() & 0x1FFF == 0x30A
 
 
+@pytest.mark.parametrize("number", [13, 14, 15])
+def test_thirteen_named_in_the_load_after_its_restart(number):
+    model = one_beat_model(slots=3)
+    play(model, range(12))
+    model.subcarriers_register = 2
+    play(model, [12])
+    assert model.slot_full == [True, True] and model.position == (1, 0)
+    assert model.beat(1 | 13 << 1, 0, lm.beat_samples(13, 0)).note == "open"
+
+    # the restart's clean-up starts the load of slot 1 symbol 0
+    model.hold_loads = True
+    assert model.beat(1 | 13 << 1, 0, lm.beat_samples(13, 1)).note == "early"
+    assert model.loading.slot == 1 and model.loading.symbol == 0 and model.target is None
+    assert model.beat(0, 0, lm.beat_samples(13, 2)).note == "outside"
+    skip(model, number)
+    assert model.target == (1, 0) and model.leaving == []
+    assert model.beat(0, 1, lm.beat_samples(13, 3)).note == "outside"
+
+    # one beat a symbol again from the next load
+    model.subcarriers_register = 1
+    model.hold_loads = False
+    model.settle()
+    assert model.slot_full == [True, True] and model.late_slots == 0
+    assert model.prepared.slot == 1 and model.prepared.symbol == 0 and from_slot(model, 2, 0)
+    assert model.state() & 0x1FFF == 0x30B
+
+    # period 2 from the second slot, period 3 from the third
+    play(model, range(14))
+    assert model.prepared.slot == 0 and from_slot(model, 3, 0)
+
+
+@pytest.mark.parametrize("number", [13, 14, 15])
+def test_thirteen_named_in_its_own_load_and_the_next(number):
+    model = one_beat_model()
+    play(model, range(12))
+    model.hold_loads = True
+    play(model, [12])
+    skip(model, 13)
+    assert model.target == (1, 0) and model.leaving == []
+
+    # the load of symbol 13 ends, and its clean-up starts slot 1 symbol 0
+    model.finish_held_load()
+    assert model.loading.slot == 1 and model.loading.symbol == 0
+    assert model.slot_full == [False, True] and model.target is None
+    skip(model, number)
+    assert model.target == (1, 0) and model.leaving == []
+    model.hold_loads = False
+    model.settle()
+    assert model.slot_full == [False, True] and model.late_slots == 0
+    assert model.prepared.slot == 1 and model.prepared.symbol == 0 and from_slot(model, 2, 0)
+    assert model.state() & 0x1FFF == 0x30A
+
+
 def test_every_abandon_naming_thirteen_is_held():
     model = one_beat_model()
     play(model, range(12))
