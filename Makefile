@@ -90,7 +90,7 @@ $(BUILD)/stamps/route.md5: $(BUILD)/5_1_global_route.odb FORCE
 	$(call stamp,$< $(TCL)/open.tcl $(TCL)/detail_route.tcl)
 
 $(BUILD)/stamps/eco.md5: $(BUILD)/5_2_detail_route.odb FORCE
-	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/extract.tcl $(TCL)/eco.tcl)
+	$(call stamp,$< $(SDC) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/extract.tcl $(TCL)/clock_slew.tcl $(TCL)/eco.tcl)
 
 $(BUILD)/stamps/final.md5: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< $(SDC) $(SHIFT) $(TCL)/open.tcl $(TCL)/clocks.tcl $(TCL)/chains.tcl $(TCL)/fill.tcl $(TCL)/shift_report.tcl)
@@ -193,6 +193,7 @@ eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco.md5
 	export EXTRACT_DB=5_2_detail_route.odb EXTRACT_SPEF=5_2_detail_route.spef; $(call stage,5_3_extract,extract.tcl)
+	$(call stage,5_3_clock_slew,clock_slew.tcl)
 	$(call stage,5_3_eco,eco.tcl,--watch-router $(ROUTER_PATIENCE),$(ROUTE_THREADS))
 
 final: $(BUILD)/final.odb

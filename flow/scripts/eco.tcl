@@ -57,6 +57,26 @@ dict for {name leaf} $leaves {
 puts "clock leaves faster for pin slew over $clock_slew_limit ps at SS: $swapped_leaves"
 report_insertion_delays {ss ff}
 
+# Where the wire sets the edge, a faster driver gains little: on run 18 a
+# leaf 6 to 17 um west of its twelve registers gave 62.6 ps at TT with a
+# 19.9 ps edge at its own output. Each driver that clock_slew.tcl found
+# over its TT threshold is moved to the centre of its loads, and its nets
+# are routed again.
+set clock_moves {}
+set slew_list [open $build/report/clock_slew_tt.txt]
+foreach line [split [string trim [read $slew_list]] "\n"] {
+    if {$line eq ""} continue
+    # Names hold backslashes, so the line is not read as a Tcl list.
+    set split [string last " " $line]
+    set name [string range $line 0 [expr {$split - 1}]]
+    set slew [string range $line [expr {$split + 1}] end]
+    set leaf [$block findInst $name]
+    if {$leaf eq "NULL"} { error "clock slew: no instance $name" }
+    lappend clock_moves $leaf
+    puts "clock driver to move: $name, $slew ps at TT"
+}
+close $slew_list
+
 # ----------------------------------------------------------------------------
 # Threshold swaps
 # ----------------------------------------------------------------------------
@@ -128,13 +148,83 @@ puts "slew pins over the limit with scan_en free: [llength [slew_violators]]"
 report_check_types -max_slew -violators -digits 1
 
 set hold_wns   [expr {min([worst_slack -corner ff -min], [worst_slack -corner ss -min])}]
+set slew_pins  [slew_violators]
 set slew_count [sta::max_slew_violation_count]
 set cap_count  [sta::max_capacitance_violation_count]
 puts [format "before cells: hold WNS %.1f ps, %d slew and %d capacitance violations" $hold_wns $slew_count $cap_count]
 
+# On run 18 one scan enable net in a tap file, a BUFx24 with 71 SE loads,
+# routed to 5.5 kOhm, and its far SE pins read up to 475 ps at SS. Judged on
+# wire load models, repair_design gave it one buffer, which left 370 ps. A
+# scan enable net with an SE pin over the limit is therefore split. Its SE
+# loads, sorted along the longer side of their box, go in groups of at most
+# 24, each behind a BUFx12 at the group's centre.
+proc split_scan_enable_nets {violators {group_size 24}} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set nets [dict create]
+    set handled 0
+    foreach name $violators {
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        if {[get_property $pin lib_pin_name] ne "SE"} continue
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+        incr handled
+    }
+
+    set buffers 0
+    dict for {name net} $nets {
+        set loads {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] ne "SE"} continue
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            if {!$found} { error "scan enable split: no location for [get_full_name $pin]" }
+            lappend loads [list $pin $x $y]
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set loads [lsort -integer -index [expr {$width > $height ? 1 : 2}] $loads]
+
+        set groups [expr {([llength $loads] + $group_size - 1) / $group_size}]
+        set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set start 0} {$start < [llength $loads]} {incr start $size} {
+            set group [lrange $loads $start [expr {$start + $size - 1}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $micron)}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $micron)}]
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net $net \
+                -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
+                -buffer_name scan_enable_buffer -net_name scan_enable_split
+            incr buffers
+        }
+        puts [format "scan enable split: %s, %d SE loads in %d groups" $name [llength $loads] $groups]
+    }
+    return [list $handled $buffers]
+}
+
+# A combinational cell on signal nets only, whose outputs have setup and
+# hold to spare
+proc movable_logic {inst {setup 60.0} {hold 20.0}} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE"} { return 0 }
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK"} { return 0 }
+        if {![$iterm isOutputSignal]} continue
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || [get_property $pin slack_max] < $setup || [get_property $pin slack_min] < $hold} {
+            return 0
+        }
+        incr outputs
+    }
+    return $outputs
+}
+
 # Cells are added only for a violation, since any new cell costs a detailed
 # route of the whole die. The repair then works to the margin.
-if {$hold_wns < 0 || $slew_count || $cap_count} {
+if {$hold_wns < 0 || $slew_count || $cap_count || [llength $clock_moves]} {
     # Only the new and resized cells may move. Every other cell is locked
     # for legalization and set back afterwards.
     set masters [dict create]
@@ -151,15 +241,110 @@ if {$hold_wns < 0 || $slew_count || $cap_count} {
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -start_incremental
 
+    lassign [split_scan_enable_nets $slew_pins] split_pins split_buffers
+    puts "scan enable split: $split_pins SE pins over the limit, $split_buffers buffers"
+
     # After the incremental route starts, repair_design judges slew on wire
     # load models. On run 17 it buffered two nets that the parasitics found
     # clean, and their reroute stalled at 1,505 markers, so it runs only
     # for a violation that the parasitics show.
-    if {$slew_count || $cap_count} {
+    if {$slew_count > $split_pins || $cap_count} {
         repair_design -slew_margin 10 -cap_margin 10
     }
     if {$hold_wns < 0} {
         repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+    }
+
+    # Clock drivers to the centre of their loads, legalized with the rest
+    set micron [$block getDbUnitsPerMicron]
+    set clock_move_window 4.0
+    set clock_move_least  5.0
+    set moved_nets {}
+    foreach leaf $clock_moves {
+        set output [[$leaf getFirstOutput] getNet]
+        set xs {}
+        set ys {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { error "clock move: no location for a load of [$output getName]" }
+            lappend xs $x
+            lappend ys $y
+        }
+        set master [$leaf getMaster]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0)}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
+        lassign [$leaf getLocation] from_x from_y
+
+        # A driver near the centre is left alone. On run 18 a leaf 2.4 um
+        # from it was moved, and its net, routed again on M2 and M3 where it
+        # had lain on M6 and M7, took the clock edge at two SRAMs to 155 ps.
+        if {abs($x - $from_x) + abs($y - $from_y) < $clock_move_least * $micron} {
+            puts "clock move: [$leaf getName] lies near the centre of its loads, not moved"
+            continue
+        }
+
+        # The lanes are full around the centre, so the driver trades places
+        # with a run of logic cells in one row, at least as wide as itself,
+        # whose outputs have setup and hold to spare. They go to its old
+        # place and are legalized there. Registers and clock cells stay,
+        # since their clock wires are kept.
+        set window [expr {round($clock_move_window * $micron)}]
+        set rows [dict create]
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "LOCKED"} continue
+            lassign [$inst getLocation] inst_x inst_y
+            if {abs($inst_y - $y) > $window || abs($inst_x - $x) > 2 * $window} continue
+            dict lappend rows $inst_y [list $inst_x $inst]
+        }
+        set run {}
+        set best 0
+        dict for {row_y cells} $rows {
+            set cells [lsort -integer -index 0 $cells]
+            for {set first 0} {$first < [llength $cells]} {incr first} {
+                set first_x [lindex $cells $first 0]
+                set distance [expr {abs($first_x - $x) + abs($row_y - $y)}]
+                if {$distance > $window || ([llength $run] && $distance >= $best)} continue
+                set members {}
+                foreach entry [lrange $cells $first end] {
+                    lassign $entry inst_x inst
+                    if {![movable_logic $inst]} break
+                    lappend members $inst
+                    if {$inst_x + [[$inst getMaster] getWidth] - $first_x >= [$master getWidth]} {
+                        set run $members
+                        set best $distance
+                        break
+                    }
+                }
+            }
+        }
+        if {![llength $run]} {
+            puts "clock move: no room found for [$leaf getName]"
+            continue
+        }
+        # The legalizer keeps a region for its members, so the driver joins
+        # the region of the run and the run leaves it.
+        set orient [[lindex $run 0] getOrient]
+        set group  [[lindex $run 0] getGroup]
+        lassign [[lindex $run 0] getLocation] x y
+        if {[$leaf getGroup] ne "NULL"} { [$leaf getGroup] removeInst $leaf }
+        if {$group ne "NULL"} { $group addInst $leaf }
+        foreach inst $run {
+            if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+            $inst setPlacementStatus PLACED
+            $inst setOrient [$leaf getOrient]
+            $inst setLocation $from_x $from_y
+        }
+        $leaf setPlacementStatus PLACED
+        $leaf setOrient $orient
+        $leaf setLocation $x $y
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend moved_nets [$iterm getNet] }
+        }
+        lappend moved_nets $output
+        puts [format "clock move: %s from %.2f %.2f to %.2f %.2f um" [$leaf getName] \
+            [expr {$from_x / double($micron)}] [expr {$from_y / double($micron)}] \
+            [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
     }
 
     # A resized cell can overlap its neighbours, so it is unlocked too.
@@ -178,6 +363,11 @@ if {$hold_wns < 0 || $slew_count || $cap_count} {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
     }
     check_placement -verbose
+    foreach leaf $clock_moves {
+        lassign [$leaf getLocation] x y
+        puts [format "clock move: %s legalized at %.2f %.2f um" [$leaf getName] \
+            [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    }
 
     # The wires of every net on a new or resized cell are taken off, so that
     # the router joins its pins afresh. Other nets keep their routes.
@@ -200,6 +390,9 @@ if {$hold_wns < 0 || $slew_count || $cap_count} {
     # keep their wires, so the tree stays as it was timed.
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set rewired [$net getName] $net
+    }
+    foreach net $moved_nets {
         dict set rewired [$net getName] $net
     }
     dict for {name net} $rewired {
