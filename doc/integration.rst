@@ -9,8 +9,9 @@ instance and what it can rely on. Ports and registers are defined in the interfa
 and the behaviour behind them in the plan.
 
 The figures below come from run 17, the layout of release 1.3 (record Run 17), and each table
-names its run. Figures that depend on the SRAMs are estimates, because the SRAM model has a typical
-timing view only (section 7).
+names its run. The layout of the RTL that followed release 1.3 is not signed off (section 9), so
+no views were built from it. Figures that depend on the SRAMs are estimates, because the SRAM model
+has a typical timing view only (section 7).
 
 --------
 1 Views
@@ -433,14 +434,19 @@ weight file entries, the same path as in the functional mode (section 9).
 9 Sign-off status
 -----------------
 
-Run 17 is signed off. Its sign-off ends SIGNOFF PASS, and the pending list of the sign-off is empty.
-Its thinnest margins are a setup slack of +11.4 ps at SS inside recursion lane 1, from an operand
-register to a row register of its multiplier, and a hold slack of +5.2 ps at FF in both modes, on
-a scan path between two weight file entries. The clock pin slew is 58.8 ps at TT against 60 ps. No
-pin is over the 320 ps slew limit, and every input port meets an input buffer before any logic. The
-SRAMs are abstracts (section 7), so every figure that rests on them is an estimate. The views of
-section 1 were built from run 17's final layout and pass the read-back of
-``make views_check`` (section 1.2). The open items and their causes are kept in the project
+Run 17, the layout of release 1.3, is signed off. Its sign-off ends SIGNOFF PASS, with the pending
+list of the sign-off empty. Its thinnest margins are a setup slack of +11.4 ps at SS inside
+recursion lane 1, from an operand register to a row register of its multiplier, and a hold slack of
++5.2 ps at FF in both modes, on a scan path between two weight file entries. The clock pin slew is
+58.8 ps at TT against 60 ps. No pin is over the 320 ps slew limit, and every input port meets an
+input buffer before any logic. The SRAMs are abstracts (section 7), so every figure that rests on
+them is an estimate. The views of section 1 were built from run 17's final layout and pass the
+read-back of ``make views_check`` (section 1.2).
+
+Run 18, the layout of the RTL that followed release 1.3, is not signed off. It misses the clock
+pin slew on 3 registers of combining lane 0 (61.9 ps at TT) and the slew limit on 6 scan enable
+tree pins (321.1 ps at FF), and its netlist gave split scan enable buffers and their nets one name,
+which the flow has since corrected. The open items and their causes are kept in the project
 overview, section Open items.
 
 -------------
@@ -467,3 +473,7 @@ the other slot, by its load or by an abandon that names 13 or more, every beat t
 or more belongs to that slot period until a symbol of the new slot is loaded or a beat names a
 symbol below 13, so a repeated start of symbol 13 no longer empties the next slot (plan, section
 6.2).
+
+The RTL that followed release 1.3 changes what a host sees in one way: a beat that names symbol 13
+while the load of the new slot's symbol 0 runs belongs to that slot period too, so it no longer
+empties the new slot (plan, section 6.2). Its layout is not signed off, so it is no release.

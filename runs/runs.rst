@@ -81,6 +81,14 @@ R1.2   LVT RVT         signoff  +16.1     0           +2.1      0         0     
 17     LVT RVT         routed   -53.8     -588.2      -13.7     0         0          not run     not run
 17     LVT RVT         eco      +11.4     0           +1.3      0         0          not run     5.67
 17     LVT RVT         signoff  +11.4     0           +5.2      0         0          8,964       5.67
+18a    LVT RVT         cts      -6.6      -19.1       +5.8      none      none       not run     not run
+18a    LVT RVT         groute   -9.3      -128.7      +11.3     4         not run    not run     not run
+18a    LVT RVT         routed   -30.2     -1,066.3    +7.8      4         0          not run     not run
+18a    LVT RVT         eco      +13.0     0           +7.7      4         0          not run     6.43
+18a    LVT RVT         signoff  +21.8     0           +7.7      4         0          8,930       6.43
+18b    LVT RVT         eco      +12.7     0           -6.0      4         0          not run     not run
+18     LVT RVT         eco      +12.5     0           +7.6      4         0          not run     not run
+18     LVT RVT         signoff  +24.9     0           +7.6      4         0          8,930       6.43
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -150,6 +158,21 @@ stage (55.2 ps) and was stopped in its routed ECO. The rows of 17 continue
 from 17a's stitched database with the tree stage's gated-group balance, and
 its routed ECO routes every signal net again after an incremental reroute
 stalled twice.
+
+Run 18 is the layout of release 1.4, whose sequencer keeps a beat that
+names symbol 13 during the load of the new slot's symbol 0 in that symbol's
+slot period (record Run 18: layout of the second symbol 13 repair). Its
+first start, 18a, was ``make signoff`` in a clean checkout of commit da5cadc
+and failed the scan enable slew and the clock pin slew. Its global route
+left 4 gcells of M6 over capacity, which the detailed route cleared. Run 18b
+continued from 18a's detailed route with a routed ECO that split the scan
+enable net and moved three clock drivers, and was stopped after its final
+report (hold at FF -6.0 ps). Run 18
+continued from the same database with that ECO, leaving a driver near the
+centre of its loads in place. Its sign-off failed the clock pin slew on 3
+pins (61.9 ps at TT) and the slew of 6 scan enable tree pins (321.1 ps at
+FF), and every check that reads its netlist, whose split buffers and nets
+shared their names.
 
 Releases
 ========
