@@ -196,6 +196,9 @@ them.
 ---------
 
 No layout of this RTL is signed off. The hand-off views were not built from
-run 18, and no release run was made. The leaf of combining lane 0 was not
+run 18, and no release run was made. A fourth start, the ECO with the buffers
+and nets named apart on 18a's detailed route, was killed by the kernel for
+lack of memory 26 minutes in (23.4 GB, with a CI run of its own beside it),
+and was not repeated. The leaf of combining lane 0 was not
 moved or resized, because its reroute broke the clock edge at two SRAMs in
 18b, and no other repair of its edge was tried.
