@@ -19,14 +19,21 @@ set block [ord::get_db_block]
 set leaves [dict create]
 set pins 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
-    set pin [sta::find_pin "[$inst getName]/CLK"]
-    if {$pin eq "NULL"} { error "clock slew: no timing pin for [$inst getName]/CLK" }
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
+        set clock_pin CLK
+    } elseif {[$master isBlock]} {
+        set clock_pin clk
+    } else {
+        continue
+    }
+    set pin [sta::find_pin "[$inst getName]/$clock_pin"]
+    if {$pin eq "NULL"} { error "clock slew: no timing pin for [$inst getName]/$clock_pin" }
     set slew [get_property $pin slew_max]
     if {$slew <= $threshold} continue
     incr pins
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL"} { error "clock slew: no driver for [$inst getName]/CLK" }
+    set driver [[[$inst findITerm $clock_pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { error "clock slew: no driver for [$inst getName]/$clock_pin" }
     set name [[$driver getInst] getName]
     if {![dict exists $leaves $name] || [dict get $leaves $name] < $slew} {
         dict set leaves $name $slew

@@ -148,7 +148,6 @@ puts "slew pins over the limit with scan_en free: [llength [slew_violators]]"
 report_check_types -max_slew -violators -digits 1
 
 set hold_wns   [expr {min([worst_slack -corner ff -min], [worst_slack -corner ss -min])}]
-set slew_pins  [slew_violators]
 set slew_count [sta::max_slew_violation_count]
 set cap_count  [sta::max_capacitance_violation_count]
 puts [format "before cells: hold WNS %.1f ps, %d slew and %d capacitance violations" $hold_wns $slew_count $cap_count]
@@ -156,19 +155,15 @@ puts [format "before cells: hold WNS %.1f ps, %d slew and %d capacitance violati
 # On run 18 one scan enable net in a tap file, a BUFx24 with 71 SE loads,
 # routed to 5.5 kOhm, and its far SE pins read up to 475 ps at SS. Judged on
 # wire load models, repair_design gave it one buffer, which left 370 ps. A
-# scan enable net with an SE pin over the limit is therefore split. Its SE
+# scan enable net with an SE pin near the limit is therefore split. Its SE
 # loads, sorted along the longer side of their box, go in groups of at most
 # 24, each behind a BUFx12 at the group's centre.
-proc split_scan_enable_nets {violators {group_size 24}} {
+proc split_scan_enable_nets {pins {group_size 24}} {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     set nets [dict create]
-    set handled 0
-    foreach name $violators {
-        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-        if {[get_property $pin lib_pin_name] ne "SE"} continue
+    foreach pin $pins {
         set net [get_nets -of_objects $pin]
         dict set nets [get_full_name $net] $net
-        incr handled
     }
 
     set buffers 0
@@ -199,8 +194,27 @@ proc split_scan_enable_nets {violators {group_size 24}} {
         }
         puts [format "scan enable split: %s, %d SE loads in %d groups" $name [llength $loads] $groups]
     }
-    return [list $handled $buffers]
+    return $buffers
 }
+
+# On run 18 the reroute after the split took six pins of the scan enable
+# tree, under the limit before it, to 321.1 ps at FF. Every SE pin within a
+# tenth of the limit is therefore split as well.
+set scan_enable_fraction 0.9
+set slew_limit [sta::time_sta_ui [sta::max_slew_check_limit]]
+set scan_enable_pins {}
+set scan_enable_over 0
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    set pin [sta::find_pin "[$inst getName]/SE"]
+    if {$pin eq "NULL"} { error "scan enable split: no timing pin for [$inst getName]/SE" }
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} { incr scan_enable_over }
+    if {$slew > $scan_enable_fraction * $slew_limit} { lappend scan_enable_pins $pin }
+}
+puts [format "SE pins over %.1f ps: %d, over the limit of %.1f ps: %d" \
+    [expr {$scan_enable_fraction * $slew_limit}] [llength $scan_enable_pins] $slew_limit $scan_enable_over]
 
 # A combinational cell on signal nets only, whose outputs have setup and
 # hold to spare
@@ -222,15 +236,113 @@ proc movable_logic {inst {setup 60.0} {hold 20.0}} {
     return $outputs
 }
 
-# Cells are added only for a violation, since any new cell costs a detailed
-# route of the whole die. The repair then works to the margin.
-if {$hold_wns < 0 || $slew_count || $cap_count || [llength $clock_moves]} {
-    # Only the new and resized cells may move. Every other cell is locked
-    # for legalization and set back afterwards.
-    set masters [dict create]
+# Cells of the database before any cell is added, by master
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock drivers
+# ----------------------------------------------------------------------------
+
+# On run 18 the three registers over the TT limit sat within 3 um of their
+# leaf, whose net also ran 26 um north to the clock pins of two SRAMs. A
+# listed driver of SRAM clock pins is therefore copied beside itself, on the
+# same input net, and the copy takes the SRAM pins.
+set sram_drivers {}
+set other_drivers {}
+foreach leaf $clock_moves {
+    set drives_sram 0
+    foreach iterm [[[$leaf getFirstOutput] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set drives_sram 1 }
+    }
+    if {$drives_sram} {
+        lappend sram_drivers $leaf
+    } else {
+        lappend other_drivers $leaf
+    }
+}
+set clock_moves $other_drivers
+
+# The incremental route takes the signal layers for every net, clock nets
+# too, and on run 18b put a moved leaf's net on M2 and M3 alone. These clock
+# nets are therefore routed in a session of their own, on M5 to M7, where
+# the tree's nets lay.
+if {[llength $sram_drivers]} {
     set locked {}
     foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_routing_layers -signal M5-M7 -clock M5-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -start_incremental
+
+    set copied_nets {}
+    foreach leaf $sram_drivers {
+        set output [[$leaf getFirstOutput] getNet]
+        set input  ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        if {$input eq ""} { error "SRAM clock driver: no input net on [$leaf getName]" }
+        set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_sram]
+        set net  [odb::dbNet_create $block [$output getName]_sram]
+        if {$copy eq "NULL" || $net eq "NULL"} { error "SRAM clock driver: names of [$leaf getName] taken" }
+        $net setSigType CLOCK
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq $input} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+            }
+        }
+        [$copy findITerm [[[$leaf getFirstOutput] getMTerm] getName]] connect $net
+        set pins 0
+        foreach iterm [$output getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            $iterm disconnect
+            $iterm connect $net
+            incr pins
+        }
+        $copy setOrient [$leaf getOrient]
+        $copy setLocation {*}[$leaf getLocation]
+        $copy setPlacementStatus PLACED
+        lappend copied_nets $input $output $net
+        puts "SRAM clock driver: [$copy getName] takes $pins SRAM clock pins from [$leaf getName]"
+    }
+
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+    set micron [$block getDbUnitsPerMicron]
+    foreach leaf $sram_drivers {
+        lassign [$leaf getLocation] from_x from_y
+        lassign [[$block findInst [$leaf getName]_sram] getLocation] x y
+        puts [format "SRAM clock driver: copy of %s placed %.2f um from it" [$leaf getName] \
+            [expr {(abs($x - $from_x) + abs($y - $from_y)) / double($micron)}]]
+    }
+    foreach net $copied_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -allow_congestion
+}
+
+# ----------------------------------------------------------------------------
+# Routed repair cells
+# ----------------------------------------------------------------------------
+
+# Cells are added only for a violation, since any new cell costs a detailed
+# route of the whole die. The repair then works to the margin.
+if {$hold_wns < 0 || $slew_count || $cap_count || [llength $scan_enable_pins] || [llength $clock_moves] || [llength $sram_drivers]} {
+    # Only the new and resized cells may move. Every other cell is locked
+    # for legalization and set back afterwards.
+    set locked {}
+    foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -241,14 +353,13 @@ if {$hold_wns < 0 || $slew_count || $cap_count || [llength $clock_moves]} {
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -start_incremental
 
-    lassign [split_scan_enable_nets $slew_pins] split_pins split_buffers
-    puts "scan enable split: $split_pins SE pins over the limit, $split_buffers buffers"
+    puts "scan enable split: [split_scan_enable_nets $scan_enable_pins] buffers"
 
     # After the incremental route starts, repair_design judges slew on wire
     # load models. On run 17 it buffered two nets that the parasitics found
     # clean, and their reroute stalled at 1,505 markers, so it runs only
     # for a violation that the parasitics show.
-    if {$slew_count > $split_pins || $cap_count} {
+    if {$slew_count > $scan_enable_over || $cap_count} {
         repair_design -slew_margin 10 -cap_margin 10
     }
     if {$hold_wns < 0} {
