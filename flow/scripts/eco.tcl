@@ -201,7 +201,7 @@ proc split_scan_enable_nets {pins {group_size 24}} {
 # tree, under the limit before it, to 321.1 ps at FF. Every SE pin within a
 # tenth of the limit is therefore split as well.
 set scan_enable_fraction 0.9
-set slew_limit [sta::time_sta_ui [sta::max_slew_check_limit]]
+set slew_limit [sta::max_slew_check_limit]
 set scan_enable_pins {}
 set scan_enable_over 0
 foreach inst [$block getInsts] {
