@@ -89,6 +89,11 @@ R1.2   LVT RVT         signoff  +16.1     0           +2.1      0         0     
 18b    LVT RVT         eco      +12.7     0           -6.0      4         0          not run     not run
 18     LVT RVT         eco      +12.5     0           +7.6      4         0          not run     not run
 18     LVT RVT         signoff  +24.9     0           +7.6      4         0          8,930       6.43
+19     LVT RVT         cts      -6.6      -19.1       +5.8      none      none       not run     not run
+19     LVT RVT         groute   -9.3      -128.7      +11.3     4         not run    not run     not run
+19     LVT RVT         routed   -30.2     -1,066.3    +7.8      4         0          not run     not run
+19     LVT RVT         eco      +8.6      0           +7.2      4         0          not run     6.43
+19     LVT RVT         signoff  +26.1     0           +7.2      4         0          8,931       6.43
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -114,7 +119,7 @@ Run 14: clean repeat of the closure flow.
 Run R1.0 is the release run of release 1.0, a clean checkout of commit
 45d9af2 continued from its own global route database (record Release 1.0
 run). Every stage database from the tree on gave run 15's layout exactly,
-and its sign-off figures equal run 15's. runs/signoff.csv holds its figures.
+and its sign-off figures equal run 15's.
 
 On one machine the flow repeats exactly at the pinned thread counts (8, and
 12 for the detailed route), the detailed route included: run 15 and run R1.0
@@ -159,9 +164,10 @@ from 17a's stitched database with the tree stage's gated-group balance, and
 its routed ECO routes every signal net again after an incremental reroute
 stalled twice.
 
-Run 18 is the layout of release 1.4, whose sequencer keeps a beat that
-names symbol 13 during the load of the new slot's symbol 0 in that symbol's
-slot period (record Run 18: layout of the second symbol 13 repair). Its
+Run 18 is the first layout of the RTL of release 1.4, whose sequencer keeps
+a beat that names symbol 13 during the load of the new slot's symbol 0 in
+that symbol's slot period (record Run 18: layout of the second symbol 13
+repair). Its
 first start, 18a, was ``make signoff`` in a clean checkout of commit da5cadc
 and failed the scan enable slew and the clock pin slew. Its global route
 left 4 gcells of M6 over capacity, which the detailed route cleared. Run 18b
@@ -173,6 +179,14 @@ centre of its loads in place. Its sign-off failed the clock pin slew on 3
 pins (61.9 ps at TT) and the slew of 6 scan enable tree pins (321.1 ps at
 FF), and every check that reads its netlist, whose split buffers and nets
 shared their names.
+
+Run 19 is the layout of release 1.4 (record Run 19: signed-off layout of
+the second symbol 13 repair). Its stages up to the detailed route ran in a
+clean checkout of commit 4e9c9a3 and repeat 18a's figures. Its routed ECO
+gives the SRAM clock pins of a listed leaf a copy of that leaf, routed on M5
+to M7, and splits every scan enable net with an SE pin over 90% of the slew
+limit. Its sign-off passed once the two rows of run 18 had left
+signoff/pending, and runs/signoff.csv holds its figures.
 
 Releases
 ========
@@ -190,4 +204,6 @@ Release  Commit   Runs                              Verdict                     
                                                     (R1.2: 28, lock not applicable)
 1.3      c058819  run 17                            SIGNOFF PASS lauter, 29 passed   2026-12-26
                                                     (28 with --record)
+1.4      ab06d65  run 19                            SIGNOFF PASS lauter, 28 passed   2026-12-26
+                                                    (with --record)
 =======  =======  ================================  ===============================  ==========

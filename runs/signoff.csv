@@ -5,19 +5,19 @@ lauter,bench_subcarrier_cycles,12
 lauter,bench_sustained_end_ns,35953.8
 lauter,bench_sustained_start_ns,984.3
 lauter,bench_symbol_cycles,39380
-lauter,cell_area_um2,8964.47
+lauter,cell_area_um2,8931.34
 lauter,core_area_um2,23003.7
 lauter,die_area_um2,24361.4
 lauter,excepted_endpoints,4
 lauter,exceptions,3
-lauter,hold_slack_ns,0.005178
+lauter,hold_slack_ns,0.007201
 lauter,max_delays_ns,0.8888
 lauter,period_ns,0.8888
-lauter,power_mw,65.4538
-lauter,setup_slack_ns,0.011441
-lauter,synth_cells,59861
+lauter,power_mw,65.2094
+lauter,setup_slack_ns,0.026074
+lauter,synth_cells,59856
 lauter,timed_endpoints,38636
-lauter,wire_length_um,403167
+lauter,wire_length_um,403571
 lauter-eco,bench_cycles,89515
 lauter-eco,bench_latency_cycles,16
 lauter-eco,bench_subcarrier_cycles,12

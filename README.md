@@ -4,25 +4,19 @@ Lauter-ULC is the uplink weight expander and combiner of a 32-antenna massive-MI
 built as an ASAP7 hard macro (`lauter`) for 1.125 GHz. It turns sparse delay-domain channel taps
 into per-subcarrier combining weights with two recursion lanes, and applies them to one group of
 four antenna ports in two combining lanes, giving the partial sums of four layers. One subcarrier
-is accepted and one sum beat produced every 12 cycles. The routed block holds 64,045 cells and five
+is accepted and one sum beat produced every 12 cycles. The routed block holds 64,052 cells and five
 256x64 SRAMs (four for tap records, one for the rotation table).
 
-![Final layout of run 18 by unit, with the SRAMs and the signal routes by layer group](runs/run18_layout.png)
+![Final layout of run 19 by unit, with the SRAMs and the signal routes by layer group](runs/run19_layout.png)
 
 The RTL on main holds the STATUS flags OUTPUT_CLIP and WEIGHT_CLIP of release 1.1, the slot
 handling of the plan, sections 5, 6.2 and 6.3, and the rule of section 6.2 that the slot move of a
 slot period's symbol 13 is made once, however many beats name that symbol, including beats that
-come while the load of the new slot's symbol 0 runs. Its layout is **not signed off**. Run 18, the
-routed ECO of the flow on the detailed route of a clean `make signoff` of commit da5cadc (run 18a),
-ends `SIGNOFF FAIL lauter`. The clock pin slew misses its limit on 3 registers (61.9 ps at TT
-against 60 ps) and the scan enable tree's slew on 6 pins (321.1 ps at FF against 320 ps), and both
-stand in [signoff/pending](signoff/pending). Every check that reads run 18's netlist failed as
-well, because its split scan enable buffers and their nets shared names. The ECO now names them
-apart, and no layout with that change has been signed off (record Run 18). Release 1.3 (commit
-c058819, run 17) is the last signed-off release, and it lacks the repair of symbol 13 beats during
-that load. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the integration notes in
-[doc/integration.rst](doc/integration.rst), and the review findings in
+come while the load of the new slot's symbol 0 runs. It is release 1.4 (commit ab06d65), laid out
+by run 19 and signed off: `signoff run signoff/lauter.toml --record` on its final layout ends
+`SIGNOFF PASS lauter`, with signoff/pending empty (record Run 19). The specification is
+[doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
+the integration notes in [doc/integration.rst](doc/integration.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst).
 
 The releases are listed below (runs/runs.rst, section Releases). Release 1.1 was an ECO on
@@ -36,38 +30,38 @@ are its figures.
 | 1.1 | 88c9cc9 | ECO on release 1.0 (ECO run E1.2, release run R1.1) | SIGNOFF PASS lauter-eco, 30 passed; its route check stayed open |
 | 1.2 | 7f715be | run 16, release run R1.2 | SIGNOFF PASS lauter, 29 passed |
 | 1.3 | c058819 | run 17 | SIGNOFF PASS lauter, 29 passed |
+| 1.4 | ab06d65 | run 19 | SIGNOFF PASS lauter, 28 passed (with --record) |
 
 ## Targets
 
-The table gives each target of the specification against its figure on run 18, or on run 18a
-where the check of run 18 could not read its netlist. Sign-off times both modes at SS, TT and FF
+The table gives each target of the specification against its figure on run 19. Sign-off times both modes at SS, TT and FF
 with extracted parasitics, 5% OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 1.125 GHz (888.8 ps) | +24.9 ps WNS at SS; +108.8 ps at TT, +142.9 ps at FF | sign-off |
-| Hold, both modes | 0 ps at every corner | +7.6 ps at FF; +14.3 ps at TT, +18.8 ps at SS | sign-off |
+| Core clock, setup at SS | 1.125 GHz (888.8 ps) | +26.1 ps WNS at SS; +109.7 ps at TT, +142.9 ps at FF | sign-off |
+| Hold, both modes | 0 ps at every corner | +7.2 ps at FF; +14.4 ps at TT, +18.4 ps at SS | sign-off |
 | AXI4-Lite clock | 562.5 MHz, synchronous | within the setup figure above | sign-off |
-| Scan shift | 100 MHz | setup +5,007.1 ps at SS on the scan enable tree; hold as above | sign-off |
-| Port budgets | plan, section 10 | in the SDC; port register skew 37.0 ps at SS (limit 44.4) | sign-off |
-| Slew, capacitance, fanout | Liberty; clock pins 60 ps at TT | **not met**: 6 scan enable tree pins at 321.1 ps at FF (limit 320), clock pin slew 61.9 ps at TT on 3 registers | sign-off |
-| SLVT share | at most 32% of cells | 1.51% of 64,045 cells | `make vt_final` |
+| Scan shift | 100 MHz | setup +4,930.2 ps at SS on the scan enable tree; hold as above | sign-off |
+| Port budgets | plan, section 10 | in the SDC; port register skew 19.8 ps at SS (limit 44.4) | sign-off |
+| Slew, capacitance, fanout | Liberty; clock pins 60 ps at TT | 0 pins over, worst slew 277.8 ps at FF (limit 320); register clock pins 53.0 ps at TT | sign-off |
+| SLVT share | at most 32% of cells | 1.51% of 64,052 cells | `make vt_final` |
 | Outline | 3:2, 52% at RTL freeze | 191.16 x 127.44 um (24,361.4 um2) | sign-off |
 | Signal layers | M1 to M7 | routed on M2 to M7, M8 and M9 power only | sign-off |
-| Static IR drop | 2% per rail | run 18a: 1.42% on VDD (9.97 mV), 1.40% on VSS | sign-off |
-| Power | none | run 18a: 65.2 mW at TT over one sustained symbol (30.8 mW of it the SRAMs, 0.71 mW leakage) | sign-off |
+| Static IR drop | 2% per rail | 1.44% on VDD (10.1 mV), 1.40% on VSS (9.82 mV) | sign-off |
+| Power | none | 65.2 mW at TT over one sustained symbol (30.8 mW of it the SRAMs, 0.71 mW leakage) | sign-off |
 | Routing, DRC, LVS | no marker | pass: 0 router markers, 0 DRC markers beyond the stock classes, LVS traced clean | sign-off |
 | Recursion loop | at most 12 cycles | 5 cycles for every entry | `make latency` |
 | Sample-to-output latency | constant, at most 24 cycles | 16, constant | bench workload run |
 | Subcarrier rate | 12 cycles | 12.000 | bench workload run |
 | Symbol time | 40,178 cycles | 39,380 | bench workload run |
 | Read span, file bit to operand | at most 35 um | 6.43 um, all 3,112 read paths found | `make span_final` |
-| Size | about 50,000 cells | 59,856 synthesized, 64,045 placed on the final layout | sign-off |
+| Size | about 50,000 cells | 59,856 synthesized, 64,052 placed on the final layout | sign-off |
 | Coverage | 90% of lines and branches | 98.90% of lines, 98.14% of branches | sign-off |
 | Mutants | sign-off bars | 29 of 30, control 18 of 20 caught; the three survivors proved equal to the design from reset | sign-off; `make proofs` |
-| Clock insertion delay | trees within 30 ps | axil_clk +5.9 ps from clk at SS, +4.0 ps at FF | `make clock_insertion` |
+| Clock insertion delay | trees within 30 ps | axil_clk +5.8 ps from clk at SS, +3.9 ps at FF | `make clock_insertion` |
 | Clock tree spread | clk registers within 29.9 ps of their mean at SS, tree stage (plan, section 2.1) | 24.4 ps | `make clock_spread` |
-| Scan chains | sixteen, shifting | run 18a: 7,440 flops in 16 chains, 0 mismatches; run 18's netlist could not be read | `make scan_shift` |
+| Scan chains | sixteen, shifting | 7,440 flops in 16 chains, 0 mismatches | `make scan_shift` |
 
 ## RTL freeze
 
@@ -79,7 +73,7 @@ outlines 3,511.2 um2. At 52% utilization and a 2.16 um margin, with the die heig
 multiple of 2.16 um, the 3:2 outline is 191.16 by 127.44 um (24,361.4 um2), and the core
 186.84 by 123.12 um is 51.1% full (record Run 7: release run). Later changes to the RTL were
 release 1.1's clipping flags, asked for as a feature, and the repairs of the slot handling in
-releases 1.2 and 1.3 and on main after release 1.3, each with a bench run that failed before it
+releases 1.2, 1.3 and 1.4, each with a bench run that failed before it
 (records Run 16, Run 17 and Run 18, section 1). The netlist of main holds 59,856 cells, and the
 outline stayed as set at the freeze.
 
@@ -118,10 +112,10 @@ on a bad input.
 The block is flat, with one level, so flat timing across a hierarchy does not apply to it.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the own checks on the final
-layout (`make final_checks`) and then `signoff run signoff/lauter.toml`. On run 18a the stages
-that made the final layout took 121 minutes and the sign-off 18 minutes on a 15-core machine (8
-threads, 12 for the detailed route and the routed ECO; `ROUTE_THREADS`), 39 minutes of it in the
-detailed route and 45 in the routed ECO, which routes every signal net again (peak 24.4 GB), and
+layout (`make final_checks`) and then `signoff run signoff/lauter.toml`. On run 19 the stages
+that made the final layout took 111 minutes and the sign-off 14 minutes on a 15-core machine (8
+threads, 12 for the detailed route and the routed ECO; `ROUTE_THREADS`), 35 minutes of it in the
+detailed route and 41 in the routed ECO, which routes every signal net again (peak 24.8 GB), and
 each stage's minutes and peak memory go to build/flow/stage_times.csv. It runs outside CI. After a
 change that moves the recorded figures, `signoff run signoff/lauter.toml --record` renews
 runs/signoff.csv.
@@ -167,7 +161,7 @@ the flow. Python 3 with pytest runs the model tests.
 | `make cts` | clock trees, setup repair, hold repair in both modes |
 | `make groute` | global route and repair on the routes |
 | `make route` | detailed route |
-| `make eco` | clock pin slew at TT, threshold swaps, scan enable splits and clock driver moves, cells routed where a violation remains |
+| `make eco` | clock pin slew at TT, threshold swaps, SRAM clock driver copies, scan enable splits and clock driver moves, cells routed where a violation remains |
 | `make final` | fill, final database, netlist and routed timing |
 | `make gds` | GDS through KLayout |
 | `make routed_picture` | picture of the final layout by unit, SRAM and routing layer |
@@ -181,20 +175,17 @@ the content of its inputs changes.
 
 ## Open items
 
-- The layout of main is not signed off. On run 18 three registers of combining lane 0 read 61.9 ps
-  of clock slew at TT, behind a leaf that is already SLVT and that the ECO leaves in place, since
-  moving it (run 18b) put its net on M2 and M3 and broke the clock edge at two SRAMs. Six scan
-  enable tree pins read 321.1 ps at FF after the ECO's route, which follows its slew repair. Both
-  stand in signoff/pending (record Run 18, sections 5 and 6).
-- Run 18's netlist held split scan enable buffers and nets of one name, so every check that reads
-  it failed, and its hand-off views were not built. The ECO now names them apart, and that change
-  has not been through a layout and sign-off.
 - The routed ECO judges slew on the extracted routes of the detailed route and then routes every
   signal net again, because an incremental reroute around three hold buffers stalled at 685
   markers (record Run 17, section 4). Slews that the new routes make worse are not seen before the
-  final report. The reroute takes 43 to 45 minutes.
-- The clock slew stage reads register clock pins only, not the SRAM clock pins, which sign-off
-  also holds to 60 ps.
+  final report, so scan enable nets are split from 90% of the limit. The reroute takes 41 to 45
+  minutes.
+- The incremental route gives every net the signal layers. The ECO routes the nets of an SRAM
+  clock driver's copy in a session of their own on M5 to M7, but the nets of a moved clock driver
+  are routed with the signal nets on M2 to M7.
+- The sign-off's clock pin slew item counts the register clock pins and not the SRAM clock pins.
+  Those of tap store SRAMs 0 and 1 read 69.9 and 70.6 ps at TT on run 19, within their Liberty
+  limit and over the 60 ps of the register pins.
 - The scan enable tree is a chain of BUFx24 buffers from repair_design, whose latest SE pin lies
   about 2,040 ps behind the port at SS on run 17. No balanced tree was built for it.
 - `make unit` builds the unit benches with the kit's SRAM model, whose write ORs the new word into
@@ -202,10 +193,11 @@ the content of its inputs changes.
 - On one machine runs repeat exactly at the pinned thread counts: release run R1.2 gave run 16's
   databases byte for byte. A run of release 1.0's commit reported from another machine of the same
   kind differed from the detailed route on, by 7.5 ps of routed setup and 0.9 ps of signed-off setup
-  (record Release 1.0 run, section 3). Release 1.3 has no release run, and run 18a, a clean
-  checkout of commit da5cadc, failed sign-off.
+  (record Release 1.0 run, section 3). Releases 1.3 and 1.4 have no release run. Run 19's stages
+  up to the detailed route, from a clean checkout of commit 4e9c9a3, gave run 18a's figures at
+  every stage.
 - The ID register still reads version 2, as in release 1.1, so software cannot tell releases 1.2
-  and 1.3, or main, from release 1.1 by the ID.
+  to 1.4 from release 1.1 by the ID.
 - A host must send every slot period's slot in order, late ones too, and never fall more than 255
   slot periods behind (plan, section 5). The drop at that limit and the judgement of a full slot
   at the clean-up are checked by the unit benches and the model, not by the top-level bench.
