@@ -8,20 +8,19 @@ for one group of four antenna ports and applies them, giving the partial sums of
 instance and what it can rely on. Ports and registers are defined in the interface specification,
 and the behaviour behind them in the plan.
 
-The figures below come from run 17, the layout of release 1.3 (record Run 17), and each table
-names its run. The layout of the RTL that followed release 1.3 is not signed off (section 9), so
-no views were built from it. Figures that depend on the SRAMs are estimates, because the SRAM model
-has a typical timing view only (section 7).
+The figures below come from run 19, the layout of release 1.4 (record Run 19), and each table
+names its run. Figures that depend on the SRAMs are estimates, because the SRAM model has a typical
+timing view only (section 7).
 
 --------
 1 Views
 --------
 
 ``make views`` writes the hand-off views of the final layout into build/flow/views, in one
-OpenROAD session for each of FF, TT and SS. The views written from run 17's final database are
+OpenROAD session for each of FF, TT and SS. The views written from run 19's final database are
 listed below.
 
-.. table:: Hand-off views, run 17
+.. table:: Hand-off views, run 19
 
    ================  ==============================================================================
    File              Contents
@@ -64,16 +63,16 @@ attribute ``register_latency_mean`` (ps). The supplies are pg_pin groups.
 The models have three limits, which the chip must allow for:
 
 * A Liberty arc holds one clock-to-output delay, the late one. A hold check at an output through
-  the model is therefore optimistic by up to the spread of arrivals at that output. In run 17 the
-  models' output hold slacks exceed the flat block's by up to 31.0 ps at SS and 15.7 ps at FF. At
-  FF the block's own output hold slack is 26.6 ps (s_axil_rresp[1]), where the model gives 34.2 ps.
+  the model is therefore optimistic by up to the spread of arrivals at that output. In run 19 the
+  models' output hold slacks exceed the flat block's by up to 31.0 ps at SS and 15.6 ps at FF. At
+  FF the block's own output hold slack is 27.2 ps (s_axil_rresp[1]), where the model gives 33.7 ps.
   The chip must take output hold from the sign-off figure.
 * rst_n and axil_rst_n are bounded by a maximum delay that ignores the clock latency (section 5).
   Their arcs in the models are setup checks against the clock pin, which the chip must meet as
   synchronous inputs.
 * The chip's driver of a pin sees the pin's capacitance as one lumped load, where the block's
   sign-off drove the routed port net. Apart from output hold, port slacks through the models
-  therefore differ from the flat block's by up to 5.8 ps at SS in run 17.
+  therefore differ from the flat block's by up to 5.9 ps at SS in run 19.
 
 1.2 Read-back
 =============
@@ -90,31 +89,31 @@ test top must then give the flat block's setup and hold slack at every port with
 slack at an output no higher than the spread of arrivals there plus 8 ps. The 8 ps cover the lumped
 pin loads of section 1.1. The reset inputs are left out of this comparison.
 
-On the views of run 17 every check of the read-back passed, for the files and both SDCs, the
+On the views of run 19 every check of the read-back passed, for the files and both SDCs, the
 abstract, the GDS, the timing models at SS, TT and FF, and the timing netlist with its parasitics.
 At each corner the models give all 954 compared port slacks within the limits above.
 
-The worst port slacks of run 17 are listed below, in ps. The sign-off's setup figure at SS is an
+The worst port slacks of run 19 are listed below, in ps. The sign-off's setup figure at SS is an
 internal path (inside recursion lane 1), so there the input figure is only bounded by it, and so are
-its hold figures at SS and FF, which are scan paths between registers.
+its hold figures at SS, TT and FF, which are scan paths between registers.
 
-.. table:: Worst port slacks, functional mode, run 17
+.. table:: Worst port slacks, functional mode, run 19
 
    ======  ============  ========  ==========  =====
    Corner  Figure        Sign-off  Flat block  Model
    ======  ============  ========  ==========  =====
-   SS      input setup   11.4      21.4        19.5
-   SS      input hold    21.0      22.7        26.1
-   SS      output setup  94.4      94.4        98.2
-   SS      output hold   77.7      77.7        85.7
-   TT      input setup   101.3     101.3       100.0
-   TT      input hold    15.5      15.5        17.5
-   TT      output setup  149.2     149.2       151.6
-   TT      output hold   51.6      51.6        57.3
-   FF      input setup   140.9     140.9       140.7
-   FF      input hold    5.2       9.8         10.5
-   FF      output setup  179.1     179.1       180.1
-   FF      output hold   26.6      26.6        34.2
+   SS      input setup   26.1      41.1        39.1
+   SS      input hold    18.4      31.0        34.5
+   SS      output setup  100.6     100.6       104.4
+   SS      output hold   83.9      83.9        94.5
+   TT      input setup   109.7     109.7       108.3
+   TT      input hold    14.4      23.5        25.8
+   TT      output setup  152.5     152.5       155.1
+   TT      output hold   54.8      54.8        61.7
+   FF      input setup   142.9     142.9       142.5
+   FF      input hold    7.2       12.6        13.4
+   FF      output setup  183.2     183.2       184.4
+   FF      output hold   27.2      27.2        33.7
    ======  ============  ========  ==========  =====
 
 ``make views_check_damaged`` runs each check once more on a damaged copy of its view and passes
@@ -141,15 +140,16 @@ around the block and reach its pins at the edges.
 
 The pins are placed by edge, following the data flow. They are on M4 on the west and east edges
 and on M5 on the north and south edges, at least 0.144 um (three routing tracks) apart, and in
-run 17 the pins of a group lie at that pitch with no gaps. An M4 pin is 0.084 um deep and
+run 19 the pins of a group lie at that pitch with no gaps. An M4 pin is 0.084 um deep and
 0.024 um wide, and an M5 pin 0.024 um wide and 0.084 um deep, each on the die edge. The tap stream
 takes the north edge up to 62% of the width (118.52 um), and the AXI4-Lite pins the rest.
 
-The pin groups of run 17 are listed below, at the same places as in releases 1.0 to 1.2. Positions are pin centres along the edge, read from the
-final DEF. The bits of a group are interleaved in the order the pin placer chose, and the position
-of a single pin is taken from the LEF.
+The pin groups of run 19 are listed below, at the same places as in releases 1.0 to 1.3.
+Positions are pin centres along the edge, read from the final DEF. The bits of a group are
+interleaved in the order the pin placer chose, and the position of a single pin is taken from the
+LEF.
 
-.. table:: Pin map, run 17
+.. table:: Pin map, run 19
 
    =====  =====  ========================================  ====  =====================
    Edge   Layer  Ports                                     Pins  Centres (um)
@@ -241,26 +241,26 @@ chip's trees must hold the window over different routes.
 Each clock has a tree of its own inside the block. The axil_clk tree is delayed by a chain of
 buffers at its root to the insertion delay of the clk tree, so that the registers see the relation
 of the pins. The chip's tree must take each clock pin as a sink with the insertion delay below. The
-figures come from the project's clock insertion check on run 17's final layout and parasitics, and
+figures come from the project's clock insertion check on run 19's final layout and parasitics, and
 they leave out the pin window. The mean delays of the two trees must stay within 30 ps of each
 other.
 
-.. table:: Insertion delays, run 17
+.. table:: Insertion delays, run 19
 
    ======  ========  ================  ========  ================  ==========
    Corner  clk mean  clk registers     axil_clk  axil_clk          axil_clk
                                        mean      registers         minus clk
    ======  ========  ================  ========  ================  ==========
-   SS      279.8 ps  260.3 to 319.7    307.0 ps  306.0 to 308.4    +27.1 ps
-   FF      160.2 ps  147.0 to 185.5    176.6 ps  175.6 to 177.9    +16.4 ps
+   SS      277.1 ps  255.8 to 316.8    282.9 ps  281.7 to 284.9    +5.8 ps
+   FF      158.7 ps  145.0 to 184.8    162.5 ps  161.3 to 164.3    +3.9 ps
    ======  ========  ================  ========  ================  ==========
 
-The port registers of clk lie within 18.5 ps of the mean arrival at SS (limit 44.4 ps, run 17
-sign-off). The sign-off states the axil_clk arrival at SS as 337.0 ps, which is the tree's
-307.0 ps plus the 30 ps middle of the pin window. The timing models give each clock pin its shortest
+The port registers of clk lie within 19.8 ps of the mean arrival at SS (limit 44.4 ps, run 19
+sign-off). The sign-off states the axil_clk arrival at SS as 312.9 ps, which is the tree's
+282.9 ps plus the 30 ps middle of the pin window. The timing models give each clock pin its shortest
 and longest path to a register as min_clock_tree_path and max_clock_tree_path, and the mean as
 register_latency_mean. They are measured from the pin, without the driver, so the SS mean of clk
-is 250.2 ps against the 279.8 ps above.
+is 247.6 ps against the 277.1 ps above.
 
 ---------
 5 Resets
@@ -330,20 +330,20 @@ at 3 mW. Drops at the levels of a hierarchy add, and this limit is shared out be
 the chip. Fed over its M9 pins from ideal supplies, the drop of the block is given below, with the
 share that it leaves the chip from the supply to the block's pins.
 
-.. table:: Static IR drop, run 17
+.. table:: Static IR drop, run 19
 
    ====  ================  ==================  ============
    Rail  Block drop        Worst point (um)    Chip's share
    ====  ================  ==================  ============
-   VDD   1.37% (9.57 mV)   98.74, 124.47       0.63%
-   VSS   1.36% (9.52 mV)   98.74, 124.20       0.64%
+   VDD   1.44% (10.11 mV)  53.298, 81.27       0.56%
+   VSS   1.40% (9.82 mV)   97.092, 124.2       0.60%
    ====  ================  ==================  ============
 
-Both worst points lie at the north edge in the channel between tap store SRAMs 2 and 3, at a
-register of the tap writer. The drop is an estimate, because the
-SRAMs are taken at 3 mW each and not at the power of real SRAMs.
+The VDD worst point lies at a clock buffer just south of tap store SRAM 1, and the VSS worst point
+at a clock leaf buffer at the north edge, in the channel between tap store SRAMs 2 and 3. The drop
+is an estimate, because the SRAMs are taken at 3 mW each and not at the power of real SRAMs.
 
-The block draws 65.5 mW at TT over one sustained symbol of the workload run (run 17 sign-off), of
+The block draws 65.2 mW at TT over one sustained symbol of the workload run (run 19 sign-off), of
 which the SRAMs take 30.8 mW from their abstract's Liberty, the clock buffers and gates 5.6 mW and
 leakage 0.71 mW.
 Note that this is 6.2 mW for each SRAM, about twice the 3 mW of the IR drop figure.
@@ -354,9 +354,9 @@ Note that this is 6.2 mW for each SRAM, about twice the 3 mW of the IR drop figu
 
 The block contains five SRAMs of 256 words by 64 bits. They are fakeram_256x64 abstracts of the
 ASAP7 platform, with a typical-only timing view and an empty layout, so the chip must replace them
-with real SRAMs before tape-out. Their placement in run 17 is given below.
+with real SRAMs before tape-out. Their placement in run 19 is given below.
 
-.. table:: SRAMs, run 17
+.. table:: SRAMs, run 19
 
    =============================  =================  =================  ===========
    Instance                       Use                Origin (um)        Orientation
@@ -397,25 +397,25 @@ scan_en is timed in the shift mode as an input of clk. The chip must make it set
 3,000 ps after the mean clock arrival at the block's registers (30% of the shift period), so it
 changes no earlier than the clock edge and is stable 3,000 ps after it. Inside the block it reaches
 7,440 SE pins and the test enable of every clock gate through a buffer chain whose latest pin lies
-about 2,040 ps behind the port at SS. Its worst paths on run 17's final layout are given below, from
-the shift SDC with the extracted parasitics.
+about 1,900 ps behind the port at SS. Its worst paths on run 19's final layout are given below, from
+the shift SDC with the extracted parasitics. The table includes the 5% OCV of the sign-off.
 
-.. table:: scan_en paths, run 17
+.. table:: scan_en paths, run 19
 
    ======  ===========  ===============  ===========  ===========
    Corner  Setup, clk   Setup, axil_clk  Hold, clk    Hold,
                                                       axil_clk
    ======  ===========  ===============  ===========  ===========
-   SS      +4,823.8 ps  +5,134.4 ps      +150.6 ps    +1,152.6 ps
-   TT      +5,255.7 ps  +5,556.0 ps      +96.6 ps     +870.7 ps
-   FF      +5,509.4 ps  +5,794.9 ps      +63.0 ps     +718.3 ps
+   SS      +4,930.2 ps  +5,299.6 ps      +55.4 ps     +877.9 ps
+   TT      +5,314.2 ps  +5,643.9 ps      +41.8 ps     +688.8 ps
+   FF      +5,540.1 ps  +5,842.2 ps      +30.2 ps     +581.4 ps
    ======  ===========  ===============  ===========  ===========
 
-The sign-off reads the shift setup at SS as +4,804.6 ps on the same path. The chains of run 17 are
-given below. A chain inverts when its number of flops is odd, because the SDFH scan flops of ASAP7
-have only an inverted output (QN).
+The sign-off reads the same +4,930.2 ps of shift setup at SS, on the path to the SE pin of
+u_sum_output/m_axis_sum_tdata[148]. The chains of run 19 are given below. A chain inverts when its
+number of flops is odd, because the SDFH scan flops of ASAP7 have only an inverted output (QN).
 
-.. table:: Scan chains, run 17
+.. table:: Scan chains, run 19
 
    ===============================  ========  =========  =======
    Chains                           Clock     Flops      Inverts
@@ -426,28 +426,26 @@ have only an inverted output (QN).
    all 16                                     7,440
    ===============================  ========  =========  =======
 
-The scan shift simulation of run 17's final netlist shifted a random pattern through each chain
-with 0 mismatches. The thinnest hold of the shift mode is +5.2 ps at FF, on a scan path between two
-weight file entries, the same path as in the functional mode (section 9).
+The scan shift simulation of run 19's final netlist shifted a random pattern through each chain
+with 0 mismatches. The thinnest hold of the shift mode is +7.2 ps at FF, on a scan path from an
+operand register of recursion lane 1 into the tap file of that lane, the same path as in the
+functional mode (section 9).
 
 -----------------
 9 Sign-off status
 -----------------
 
-Run 17, the layout of release 1.3, is signed off. Its sign-off ends SIGNOFF PASS, with the pending
-list of the sign-off empty. Its thinnest margins are a setup slack of +11.4 ps at SS inside
+Run 19, the layout of release 1.4, is signed off. Its sign-off ends SIGNOFF PASS, with the pending
+list of the sign-off empty. Its thinnest margins are a setup slack of +26.1 ps at SS inside
 recursion lane 1, from an operand register to a row register of its multiplier, and a hold slack of
-+5.2 ps at FF in both modes, on a scan path between two weight file entries. The clock pin slew is
-58.8 ps at TT against 60 ps. No pin is over the 320 ps slew limit, and every input port meets an
-input buffer before any logic. The SRAMs are abstracts (section 7), so every figure that rests on
-them is an estimate. The views of section 1 were built from run 17's final layout and pass the
-read-back of ``make views_check`` (section 1.2).
-
-Run 18, the layout of the RTL that followed release 1.3, is not signed off. It misses the clock
-pin slew on 3 registers of combining lane 0 (61.9 ps at TT) and the slew limit on 6 scan enable
-tree pins (321.1 ps at FF), and its netlist gave split scan enable buffers and their nets one name,
-which the flow has since corrected. The open items and their causes are kept in the project
-overview, section Open items.
++7.2 ps at FF in both modes, on a scan path from an operand register of recursion lane 1 into the
+tap file of that lane. The register clock pin slew is 53.0 ps at TT against 60 ps. The clock
+pins of tap store SRAMs 0 and 1, which that limit does not cover, read 69.9 and 70.6 ps at TT,
+within their Liberty limit. The worst slew is 277.8 ps at FF, on a scan enable pin of a tap file,
+against the limit of 320 ps, and every input port meets an input buffer before any logic. The
+SRAMs are abstracts (section 7), so every figure that rests on them is an estimate. The views of
+section 1 were built from run 19's final layout and pass the read-back of ``make views_check``
+(section 1.2).
 
 -------------
 10 Releases
@@ -474,6 +472,7 @@ or more belongs to that slot period until a symbol of the new slot is loaded or 
 symbol below 13, so a repeated start of symbol 13 no longer empties the next slot (plan, section
 6.2).
 
-The RTL that followed release 1.3 changes what a host sees in one way: a beat that names symbol 13
-while the load of the new slot's symbol 0 runs belongs to that slot period too, so it no longer
-empties the new slot (plan, section 6.2). Its layout is not signed off, so it is no release.
+Release 1.4 is a new layout of the same ports, pins, outline and power grid. The ID register still
+reads version 2. It changes what a host sees in one way: a beat that names symbol 13 while the load
+of the new slot's symbol 0 runs belongs to that slot period too, so it no longer empties the new
+slot (plan, section 6.2).

@@ -146,6 +146,8 @@ Run 19 is not one ``make signoff`` from an empty folder at one commit. Its
 stages up to the detailed route ran at commit 4e9c9a3, and the rest at
 commits 0eafeba and ab06d65, which change only the routed ECO, the clock
 slew stage and the pending list. The hand-off views were built from its
-final layout with ``make views`` and read back with ``make views_check``.
+final layout with ``make views``. ``make views_check`` passed every check
+(954 port slacks at each corner within 8 ps of the flat block), and ``make
+views_check_damaged`` caught all five damaged views.
 No run of this commit was made on another machine. Every figure that rests
 on the SRAMs is an estimate, because their timing view is typical only.

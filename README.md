@@ -187,7 +187,7 @@ the content of its inputs changes.
   Those of tap store SRAMs 0 and 1 read 69.9 and 70.6 ps at TT on run 19, within their Liberty
   limit and over the 60 ps of the register pins.
 - The scan enable tree is a chain of BUFx24 buffers from repair_design, whose latest SE pin lies
-  about 2,040 ps behind the port at SS on run 17. No balanced tree was built for it.
+  about 1,900 ps behind the port at SS on run 19. No balanced tree was built for it.
 - `make unit` builds the unit benches with the kit's SRAM model, whose write ORs the new word into
   the old one. The top-level bench and the own checks use a copy with a plain write.
 - On one machine runs repeat exactly at the pinned thread counts: release run R1.2 gave run 16's
