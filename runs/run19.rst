@@ -145,9 +145,31 @@ tree database) and the latency check.
 Run 19 is not one ``make signoff`` from an empty folder at one commit. Its
 stages up to the detailed route ran at commit 4e9c9a3, and the rest at
 commits 0eafeba and ab06d65, which change only the routed ECO, the clock
-slew stage and the pending list. The hand-off views were built from its
+slew stage and the pending list. Release run R1.4 (section 6) is one such
+run. The hand-off views were built from its
 final layout with ``make views``. ``make views_check`` passed every check
 (954 port slacks at each corner within 8 ps of the flat block), and ``make
 views_check_damaged`` caught all five damaged views.
 No run of this commit was made on another machine. Every figure that rests
 on the SRAMs is an estimate, because their timing view is typical only.
+
+6 Release run R1.4
+------------------
+
+Release run R1.4 was one ``make signoff THREADS=8`` in a clean checkout of
+commit 4473999 with an empty build folder. Its stages up to the global route
+gave run 19's figures, but its detailed route did not repeat run 19's
+(23,647 markers after the first iteration against 23,554, 0 after 8, 40.8
+minutes). Its routed ECO split the same three scan enable nets (105 SE pins
+over 288 ps), copied the same leaf for the SRAM clock pins and routed to 0
+markers. Every own check passed, and the sign-off ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS lauter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its setup is +19.7 ps at SS and its hold +6.3 ps at FF, with register clock
+pin slew 53.0 ps at TT and static IR drop 1.45% on VDD. Its views were not
+built, and runs/signoff.csv keeps run 19's figures, which the check
+``record`` of this run compared and passed.
+

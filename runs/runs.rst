@@ -94,6 +94,7 @@ R1.2   LVT RVT         signoff  +16.1     0           +2.1      0         0     
 19     LVT RVT         routed   -30.2     -1,066.3    +7.8      4         0          not run     not run
 19     LVT RVT         eco      +8.6      0           +7.2      4         0          not run     6.43
 19     LVT RVT         signoff  +26.1     0           +7.2      4         0          8,931       6.43
+R1.4   LVT RVT         signoff  +19.7     0           +6.3      4         0          8,931       not run
 =====  ==============  =======  ========  ==========  ========  ========  =========  ==========  =========
 
 Runs S2 and S3 are the first syntheses with two and three recursion lanes
@@ -187,6 +188,9 @@ gives the SRAM clock pins of a listed leaf a copy of that leaf, routed on M5
 to M7, and splits every scan enable net with an SE pin over 90% of the slew
 limit. Its sign-off passed once the two rows of run 18 had left
 signoff/pending, and runs/signoff.csv holds its figures.
+Run R1.4 is its release run, one ``make signoff`` from a clean checkout of
+commit 4473999, which passed sign-off with a detailed route that differs
+from run 19's (record Run 19, section 6).
 
 Releases
 ========
@@ -204,6 +208,6 @@ Release  Commit   Runs                              Verdict                     
                                                     (R1.2: 28, lock not applicable)
 1.3      c058819  run 17                            SIGNOFF PASS lauter, 29 passed   2026-12-26
                                                     (28 with --record)
-1.4      ab06d65  run 19                            SIGNOFF PASS lauter, 28 passed   2026-12-26
-                                                    (with --record)
+1.4      ab06d65  run 19, release run R1.4          SIGNOFF PASS lauter, 28 passed   2026-12-26
+                                                    (with --record; R1.4: 29)
 =======  =======  ================================  ===============================  ==========

@@ -30,7 +30,7 @@ are its figures.
 | 1.1 | 88c9cc9 | ECO on release 1.0 (ECO run E1.2, release run R1.1) | SIGNOFF PASS lauter-eco, 30 passed; its route check stayed open |
 | 1.2 | 7f715be | run 16, release run R1.2 | SIGNOFF PASS lauter, 29 passed |
 | 1.3 | c058819 | run 17 | SIGNOFF PASS lauter, 29 passed |
-| 1.4 | ab06d65 | run 19 | SIGNOFF PASS lauter, 28 passed (with --record) |
+| 1.4 | ab06d65 | run 19, release run R1.4 | SIGNOFF PASS lauter, 28 passed (with --record); R1.4: 29 passed |
 
 ## Targets
 
@@ -193,9 +193,9 @@ the content of its inputs changes.
 - On one machine runs repeat exactly at the pinned thread counts: release run R1.2 gave run 16's
   databases byte for byte. A run of release 1.0's commit reported from another machine of the same
   kind differed from the detailed route on, by 7.5 ps of routed setup and 0.9 ps of signed-off setup
-  (record Release 1.0 run, section 3). Releases 1.3 and 1.4 have no release run. Run 19's stages
-  up to the detailed route, from a clean checkout of commit 4e9c9a3, gave run 18a's figures at
-  every stage.
+  (record Release 1.0 run, section 3). Release 1.3 has no release run. Release run R1.4, one
+  `make signoff` of commit 4473999 from an empty folder, passed sign-off (29 checks, setup
+  +19.7 ps, hold +6.3 ps), but its detailed route did not repeat run 19's on the same machine.
 - The ID register still reads version 2, as in release 1.1, so software cannot tell releases 1.2
   to 1.4 from release 1.1 by the ID.
 - A host must send every slot period's slot in order, late ones too, and never fall more than 255
